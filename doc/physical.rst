@@ -4,7 +4,8 @@ Perpignan-DTL physical plan
 Perpignan-DTL is built as a top level that holds four copies of the lane
 partition (``dtl_lane``) and one decode partition (``dtl_decode``). Each
 partition is hardened once with OpenROAD-flow-scripts (ORFS) on the ASAP7
-platform, through placement in this revision, and placed as a block in the top.
+platform, through routing and GDS in this revision, and placed as a block in
+the top.
 The ports and behaviour that the plan serves are those of "Perpignan-DTL
 specification" and "Perpignan-DTL interface".
 
@@ -394,6 +395,127 @@ this platform.
 SDFH has only QN, so the chains invert at every flop. A chain never ends on a
 synchronizer stage, because no synchronizer flop is on a chain.
 
+Clock tree
+----------
+
+Every register of the design should see ``core_clk`` about 450 ps after the
+top's clock port, all within 40 ps. The top's tree brings the clock to each
+partition's clock pin and pads it there, so each partition's own tree must
+have an insertion delay that the top can plan with, bounded both ways. The
+bounds of a partition's tree are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Corner
+   * - insertion delay (``DTL_CLOCK_INSERTION``)
+     - 180 to 260 ps
+     - SS
+   * - skew between registers
+     - at most 80 ps
+     - every corner
+   * - port registers from the mean arrival
+     - at most 30 ps
+     - every corner
+   * - slew at register clock pins
+     - at most 60 ps
+     - TT
+   * - fanout of a clock buffer
+     - at most 24, the constraints' limit
+     - none
+
+The insertion delay is the mean arrival at the register clock pins, midway
+between early and late, from the edge at the partition's clock pin with the
+constraints' BUFx2 driver in front of it. Sign-off's clocks check reports the
+same figure (``clock_latency_ns``). The partition views that the top reads are
+written without that driver, and their clock tree paths are about 40 ps
+shorter, which is the time the BUFx2 takes to reach the root buffer.
+
+The ceiling follows from the farthest pin. The top's clock port lies on the
+west edge at y = 73 um, and lane 3's clock pin about 326 um away along the
+routing. With one repeater every 60 um or so on M5, at about 30 ps a stage,
+and the port's own driver, the top needs about 190 ps to get there, which
+leaves 260 ps for the lane. The floor limits the top's padding. The nearest
+pin (lane 0, 77 um from the port) is reached in under 100 ps, and the top
+pads that branch to 450 ps less the lane's insertion. Below 180 ps the padded
+branch would grow past 270 ps, and its 5% derates either way would take more
+than a third of the 40 ps window. Sign-off holds the port registers to 44 ps
+(5% of the period) on ASAP7. The plan keeps them within 30 ps, so that the
+budgets, which count from the mean, stay close to what every port register
+sees.
+
+The tree is built by ORFS's ``cts`` step with one buffer type
+(``CTS_BUF_LIST``), chosen to place the insertion delay inside the window.
+Before the tree, ``flow/scripts/cts_pre.tcl`` sets the clock wires to M5's
+resistance (``set_wire_rc -clock -layer M5``), where the trunks are routed,
+because the platform's clock wire (51 ohm/um) makes the tree builder add
+buffers that the routed tree does not need. The builder's estimate then lies
+20 to 30 ps above the routed figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - ``dtl_lane`` (ps)
+     - ``dtl_decode`` (ps)
+   * - BUFx12 LVT
+     - 295
+     - 232
+   * - BUFx16f LVT
+     - 276
+     - 219 (chosen)
+   * - BUFx12 SLVT
+     - 259
+     -
+   * - BUFx16f SLVT
+     - 246 (chosen)
+     - 193
+
+The figures are the builder's estimates at SS after the tree, before repair.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The tree builder would put the SRAMs on a macro tree of their own, balanced
+apart from the registers, so ``cts_pre.tcl`` takes the SRAM clock pins off
+the clock net first. After the tree, ``flow/scripts/cts_post.tcl`` gives each
+SRAM a buffer of the tree's type, beside its pins and clear of the row halo.
+The buffer's input is the net two levels above the nearest leaf of the
+ungated tree (``DTL_SRAM_CLOCK_LEVEL``), so each SRAM is clocked ahead of the
+registers' mean, by 15 to 19 ps at SS and 9 to 13 ps at FF in the lane, and by
+34 to 36 ps and 18 to 20 ps in the decode partition. Every SRAM input has a
+hold time of 50 ps at every corner, and the early clock meets most of it
+without hold buffers. Setup into the SRAMs keeps 409 ps in the lane and
+156 ps in the decode partition after routing.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+``SKIP_CTS_REPAIR_TIMING`` is 1, and ``cts_post.tcl`` runs the repair itself,
+after the SRAM clocks and these two fixes:
+
+* A clock net whose buffer drives more loads than the constraints allow (24)
+  is split between that buffer and copies of it on the same input net, so no
+  level is added. The builder only limits its leaf clusters, and 17 nets of
+  the lane drove 25 to 28 registers.
+* An output port driven straight by a logic cell gets a port buffer of the
+  flow's own input buffer cell. Scan stitching joins a chain's last flop to
+  ``scan_out``, and that flop's output may also feed logic (``scan_out[0]``
+  of the lane).
+
+It then sets ``::clock_tree_built`` and reads the func SDC again, so that the
+budgets count from the registers' mean arrival through a reference pin, and
+repairs setup and then hold with a hold margin of 15 ps
+(``HOLD_SLACK_MARGIN``), before detailed placement and ``global_connect``.
+Global routing repairs once more with the same margin. Most hold buffers go
+on the input ports, whose ``-min`` of 0 counts from the mean arrival (after
+the derates, 40 to 50 ps must be added at FF), and on the scan links from QN
+to SI. Detailed routing took about 6 ps of the margin, and flat timing at the
+top reads hold inside a block a few ps worse, which is why the margin is
+15 ps.
+
 Running the flow
 ----------------
 
@@ -418,8 +540,20 @@ four threads, so you can run both at once.
        step times of the placed level
    * - ``lane-check``, ``decode-check``
      - ``scripts/check_floorplan.tcl`` on the placed level
+   * - ``lane-cts``, ``decode-cts``
+     - clock tree, SRAM clocks, clock fanout, port buffers and timing repair
+   * - ``lane-route``, ``decode-route``
+     - global routing with repair, detailed routing, fill cells
+   * - ``lane-final``, ``decode-final``
+     - final database, extraction, netlist and GDS
+   * - ``lane-final-report``, ``decode-final-report``
+     - slack, clock tree, cells, Vt shares, utilization, router markers and
+       static drop of the final level, one session for each corner and mode;
+       fails when a figure misses its bound
    * - ``place``
      - both levels through placement
+   * - ``final``
+     - both levels through the GDS
    * - ``ci-lane-place``
      - the CI gate (see Checks)
    * - ``test-check-floorplan``
@@ -432,14 +566,19 @@ newer: the RTL, ``SDC_FILE`` and the hooks that it names as inputs (pins,
 SRAM placement, power grid). ``flow/flow.mk`` adds the rest. It keeps the
 settings of each stage from the level's ``config.mk`` under
 ``build/flow/LEVEL/stamps``, and when a stage's settings, the shared SDC or the
-scan scripts change, it removes that stage's first database, so that the next
-run restarts there. An edit to ``SDC_FILE`` restarts synthesis, because ABC
-reads the clock period from it.
+scan and clock tree scripts change, it removes that stage's first database, so
+that the next run restarts there. An edit to ``SDC_FILE`` restarts synthesis,
+because ABC reads the clock period from it. Note that any edit to the RTL of
+a level restarts it at synthesis, and a run from synthesis to the GDS takes
+about 45 minutes for each level.
 
 The reports are written to ``build/flow/LEVEL/reports/asap7/LEVEL/base``:
 ``3_place_summary.rpt``, ``3_place_worst_paths.rpt`` and
 ``3_place_congestion.rpt``, which global routing writes only when it
-overflows.
+overflows, and ``6_final_summary.rpt`` with the final figures. The final
+report reads the sign-off SDC of each mode with ``scan_enable`` held, and the
+extracted wires of ``6_final.spef``, in one session for each corner, as
+sign-off does.
 
 Checks
 ------

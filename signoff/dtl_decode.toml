@@ -62,3 +62,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# Reads are whole 16-byte beats of the 128-bit bus
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every read starts on a 16-byte beat (interface, AXI4 read), so the four low address bits are zero"

@@ -63,10 +63,11 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_post.tcl
-export DTL_CLOCK_INSERTION = 200 260
+export DTL_CLOCK_INSERTION = 180 260
 export DTL_SRAM_CLOCK_LEVEL = 2
-# Flat timing at the top reads hold inside a block a few ps worse
-export HOLD_SLACK_MARGIN = 10
+# Detailed routing took 6 ps of the hold margin, and flat timing at the top
+# reads hold inside a block a few ps worse
+export HOLD_SLACK_MARGIN = 15
 
 # Utilization of the routed database that the core was sized for, in percent
 export DTL_UTILIZATION_TARGET = 46

@@ -1,4 +1,4 @@
-# SRAM clocks and repair after the clock tree
+# SRAM clocks, clock fanout, port buffers and repair after the clock tree
 
 source $::env(DTL_ROOT)/flow/scripts/clock_figures.tcl
 
@@ -25,6 +25,22 @@ proc ungated {net} {
   return [expr {[llength [$net getBTerms]] > 0}]
 }
 
+# Centre of a placed instance or pin box
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Add a buffer from one net to another, centred on a point. Detailed
+# placement legalizes it with the repair below.
+proc add_buffer {master name input output x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Find the buffers that drive register clock pins outside the clock gates,
 # the leaves of the free tree
 set leaves {}
@@ -44,16 +60,11 @@ set leaves [lmap leaf [dict keys $leaves] {
 }]
 puts "Found [llength $leaves] leaf buffers outside the clock gates"
 
-# Centre of a placed instance or pin box
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Hang each SRAM on the register tree through a buffer of its own. The buffer
 # takes its input DTL_SRAM_CLOCK_LEVEL levels above the nearest leaf, so the
 # SRAM clock arrives earlier than the registers' by the levels skipped, which
 # covers most of the 50 ps hold at the SRAM inputs. Setup into the SRAMs has
-# over 400 ps to spare.
+# well over 100 ps to spare.
 set sram_clocks [dict create]
 foreach iterm $::sram_clock_pins {
   dict lappend sram_clocks [$iterm getInst] $iterm
@@ -101,18 +112,98 @@ dict for {sram pins} $sram_clocks {
   } else {
     set x [expr {[$sram_box xMax] + $offset}]
   }
-  set master [$nearest getMaster]
-  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
+  set buffer [add_buffer [$nearest getMaster] "sram_clock_buffer_$index" $tap $net $x $pin_y]
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $pin_y
-  $buffer setPlacementStatus PLACED
   puts "Hung [$sram getName] on [$tap getName] through [$buffer getName], [llength $pins] pins"
+  incr index
+}
+
+# Split each clock net over the constraints' fanout limit between its buffer
+# and copies of it. The tree builder only limits the clusters of its leaves,
+# and some leaves drove up to 28 registers. A copy has the same input net, so
+# the split adds no level to the tree.
+utl::redirectStringBegin
+report_check_types -max_fanout -violators
+set fanout_report [utl::redirectStringEnd]
+set limit ""
+regexp -line {^\s*\S+\s+(\d+)\s+\d+\s.*\(VIOLATED\)} $fanout_report -> limit
+set index 0
+foreach net [expr {$limit eq "" ? {} : [$block getNets]}] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set driver [$driver getInst]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    list [lindex [box_centre [[$iterm getInst] getBBox]] 0] $iterm
+  }]
+  if {[llength $loads] <= $limit || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+
+  # Order the loads from west to east and give each copy one share
+  set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+  set parts [expr {([llength $loads] + $limit - 1) / $limit}]
+  set share [expr {([llength $loads] + $parts - 1) / $parts}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy_net [odb::dbNet_create $block "clock_split_$index"]
+    $copy_net setSigType CLOCK
+    set xs {}
+    set ys {}
+    foreach iterm [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+      lassign [box_centre [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    add_buffer [$driver getMaster] "clock_split_buffer_$index" [input_net $driver] $copy_net \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr index
+  }
+  puts "Split [$net getName], [llength $loads] loads over a limit of $limit, into $parts nets"
+}
+
+# Buffer each output port that a logic cell drives straight, with the cell of
+# the flow's own input buffers. Scan stitching after placement joins a chain's
+# last flop to its scan_out port, where the flop's output net may also feed
+# logic.
+set port_buffer ""
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set port_buffer $master
+      break
+    }
+  }
+}
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {[string match TIE* $driver_master]
+      || ([string match BUF* $driver_master] && [llength [$net getITerms]] == 1)} {
+    continue
+  }
+  set port_net [odb::dbNet_create $block "output_port_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  lassign [box_centre [$bterm getBBox]] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  add_buffer $port_buffer "output_buffer_$index" $net $port_net $x $y
+  puts "Buffered output [$bterm getName]"
   incr index
 }
 

@@ -82,6 +82,23 @@ if {$mode eq "func"} {
   }
   report_figure "clock skew" [dict get $figures skew] ps 80
 
+  # SRAM clocks against the registers' mean
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set arrival [sta::time_sta_ui [dict get \
+        [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]]
+      report_line [format "    %s at %.1f ps, %.1f ps from the mean" [get_full_name $pin] \
+        $arrival [expr {$arrival - $mean}]]
+    }
+  }
+
   # Port registers, the capture registers of the inputs and the launch
   # registers of the outputs
   set inputs [lmap port [all_inputs] {
