@@ -28,19 +28,19 @@ decode partition, where the fill links run. Channels are at most 10 um wide.
      - Core (um)
      - Position in the die
    * - ``dtl_lane``
-     - 80.892 x 144.45
-     - 78.732 x 142.29
+     - 80.892 x 140.67
+     - 78.732 x 138.51
      - four in a row on the north edge, 2.16 um apart
    * - ``dtl_decode``
      - 116.262 x 86.40
      - 114.102 x 84.24
      - centred under the lane row, 8.64 um below it
    * - ``dtl_top``
-     - 359.424 x 239.49
+     - 353.808 x 235.71
      - the whole die
      - 1.50:1, derived in the section on the top level
 
-The lanes are slightly squatter than 1:2 (1:1.8) so that the die comes out at
+The lanes are squatter than 1:2 (1:1.74) so that the die comes out at
 3:2 while the decode partition keeps the 84 um height of its SRAMs.
 
 Partition sizes
@@ -96,8 +96,14 @@ over the core) is measured on the routed database.
      - 11287
      - 9619
    * - core chosen (um)
-     - 78.732 x 142.29 = 11203 um2
+     - 78.732 x 138.51 = 10905 um2
      - 114.102 x 84.24 = 9612 um2
+
+The first routed lane (run partitions-route-1) came out at 43.8% on the core
+of 11,203 um2 that this table gave, so its core was made 14 rows shorter, to
+the 10,905 um2 at which the final report puts it at 46%. The routed lane then
+measured 46.0% (run partitions-route-2). The width stays, so the depth/stencil
+pins keep their pitch on the north edge.
 
 The core edges are whole sites (0.054 um) and rows (0.27 um), and a margin of
 1.08 um on every side holds the pins and the power ring. The decode core is
@@ -775,7 +781,7 @@ die from them, so the die follows the partitions when they are resized.
      - Value (um)
    * - lane, decode partition
      - from the views
-     - 80.892 x 144.45, 116.262 x 86.40
+     - 80.892 x 140.67, 116.262 x 86.40
    * - gap between lanes (``DTL_LANE_CHANNEL``)
      - no wider than the row halos of the two lanes
      - 2.16
@@ -784,19 +790,19 @@ die from them, so the die follows the partitions when they are resized.
      - 8.64
    * - die height
      - lane, channel and decode partition
-     - 239.49
+     - 235.71
    * - die width
      - 1.5 times the height, rounded up to 0.432 um
-     - 359.424
+     - 353.808
    * - lane row
      - four lanes and three gaps, centred
      - 330.048
 
 The width step of 0.432 um is the least common multiple of the site width
 (0.054 um) and the M5 track pitch (0.048 um). The height is a whole number of
-rows (887), because every size in it is. The die is wider than the lane row,
+rows (873), because every size in it is. The die is wider than the lane row,
 since the decode partition's SRAMs fix its height at 86.4 um and a 3:2 die
-then needs 359 um.
+then needs 354 um.
 
 ``place_macro`` moves each origin onto the M5 track grid, so that the
 partition pins meet the top's tracks. The gaps between lanes therefore come
@@ -811,20 +817,20 @@ partition leaves its die edge.
      - Lower left (um)
      - Upper right (um)
    * - ``u_lane0``
-     - 14.688, 95.040
-     - 95.580, 239.490
+     - 11.904, 95.040
+     - 92.796, 235.710
    * - ``u_lane1``
-     - 97.776, 95.040
-     - 178.668, 239.490
+     - 94.944, 95.040
+     - 175.836, 235.710
    * - ``u_lane2``
-     - 180.816, 95.040
-     - 261.708, 239.490
+     - 177.984, 95.040
+     - 258.876, 235.710
    * - ``u_lane3``
-     - 263.856, 95.040
-     - 344.748, 239.490
+     - 261.072, 95.040
+     - 341.964, 235.710
    * - ``u_decode``
-     - 121.584, 0.000
-     - 237.846, 86.400
+     - 118.800, 0.000
+     - 235.062, 86.400
 
 The core is the whole die, and the rows are then cut back to where the top's
 cells belong. Rows beside and between the lanes are removed, and the rows

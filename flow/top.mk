@@ -11,20 +11,20 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-# Placed partitions that the views are written from
+# Routed partitions that the views are written from
 LANE_CONFIG ?= $(TOP_ROOT)/flow/dtl_lane/config.mk
 DECODE_CONFIG ?= $(TOP_ROOT)/flow/dtl_decode/config.mk
 LANE_WORK ?= $(TOP_ROOT)/build/flow/dtl_lane
 DECODE_WORK ?= $(TOP_ROOT)/build/flow/dtl_decode
-LANE_STAGE ?= 3_place
-DECODE_STAGE ?= 3_place
+LANE_STAGE ?= 6_final
+DECODE_STAGE ?= 6_final
 LANE_RESULTS = $(LANE_WORK)/results/asap7/dtl_lane/base
 DECODE_RESULTS = $(DECODE_WORK)/results/asap7/dtl_decode/base
 
 TOP_VIEWS := $(foreach partition,dtl_lane dtl_decode, \
   $(TOP_ABSTRACTS)/$(partition).lef $(foreach corner,slow typ fast,$(TOP_ABSTRACTS)/$(partition)_$(corner).lib))
 
-.PHONY: abstracts top-synth top-floorplan top-place top-report top-repair top-sdc
+.PHONY: abstracts top-synth top-floorplan top-place top-report top-repair top-sdc top-cts top-route top-final
 
 # Partition views, one OpenROAD session for each corner. The partitions time
 # only slow and fast, so the typical libraries for sign-off's power are named here.
@@ -79,3 +79,14 @@ top-sdc:
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_sdc.tcl RUN_LOG_NAME_STEM=1_top_sdc_$$mode \
 	    TOP_SDC_MODE=$$mode || exit 1; \
 	done
+
+# Clock tree with repair, routing with fill, then the final database and a GDS
+# with the partitions' own GDS merged in
+top-cts:
+	$(TOP_ORFS) do-cts
+
+top-route:
+	$(TOP_ORFS) do-route
+
+top-final:
+	$(TOP_ORFS) do-finish

@@ -55,6 +55,24 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0, 0 (router)
      - 43.8%, 51.7%
+   * - partitions-route-2
+     - ``dtl_lane``, ``dtl_decode``
+     - routed, GDS, sign-off
+     - +37.8, +27.0
+     - 0, 0
+     - +6.2, +9.8
+     - 0
+     - 0, 0 (router); SIGNOFF PASS
+     - 28,527 and 15,808 cells, 46.0% and 52.3%
+   * - top-cts-1
+     - ``dtl_top``
+     - clock tree, failed (RSZ-0060)
+     - -16.7 placed (estimate), -613 after the tree
+     - -74.1 placed
+     - -945 after the tree
+     - not routed
+     - not routed
+     - 2,272 top cells
 
 Records
 -------
@@ -65,3 +83,5 @@ Records
    decode-place-1
    top-place-1
    partitions-route-1
+   partitions-route-2
+   top-cts-1

@@ -17,15 +17,15 @@ dtl_decode,wire_length_um,96650.6
 dtl_lane,bench_ds_read_latency,4
 dtl_lane,bench_lane_pixels,8
 dtl_lane,bench_plane_tile_cycles,32
-dtl_lane,cell_area_um2,3843.08
-dtl_lane,core_area_um2,11202.8
-dtl_lane,die_area_um2,11684.8
+dtl_lane,cell_area_um2,3839.05
+dtl_lane,core_area_um2,10905.2
+dtl_lane,die_area_um2,11379.1
 dtl_lane,excepted_endpoints,0
 dtl_lane,exceptions,2
-dtl_lane,hold_slack_ns,0.008287
+dtl_lane,hold_slack_ns,0.006178
 dtl_lane,period_ns,0.889
-dtl_lane,power_mw,52.4774
-dtl_lane,setup_slack_ns,0.053825
+dtl_lane,power_mw,52.5425
+dtl_lane,setup_slack_ns,0.0378
 dtl_lane,synth_cells,23020
 dtl_lane,timed_endpoints,17784
-dtl_lane,wire_length_um,151474
+dtl_lane,wire_length_um,149512

@@ -27,8 +27,8 @@ export DTL_CONSTRAINTS = $(DTL_ROOT)/flow/constraints
 export SCAN_ENABLE_FREE = 1
 
 # Floorplan
-export DIE_AREA = 0 0 80.892 144.45
-export CORE_AREA = 1.08 1.08 79.812 143.37
+export DIE_AREA = 0 0 80.892 140.67
+export CORE_AREA = 1.08 1.08 79.812 139.59
 export MAX_ROUTING_LAYER = M5
 # Pins by interface, as edge, span and port patterns. The span is the whole edge
 # (full) or the part between the SRAM columns (inner), since no horizontal layer

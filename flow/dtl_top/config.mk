@@ -48,3 +48,14 @@ export PDN_TCL = $(DTL_ROOT)/flow/scripts/top_pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
+
+# Clock tree, built by the stock tree builder on the top's own registers and
+# the partitions' clock pins, with hold repair at the flow's margin
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+
+# Routing and GDS, with the routed partitions' layouts merged in. The SRAMs
+# inside them have only empty layouts in this kit.
+export ADDITIONAL_GDS = $(DTL_ROOT)/build/flow/dtl_lane/results/asap7/dtl_lane/base/6_final.gds \
+  $(DTL_ROOT)/build/flow/dtl_decode/results/asap7/dtl_decode/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -14,10 +14,12 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 *Placed top (run top-place-1), drawn from the placed top and partition
 databases by `make picture`: SRAMs in brown, standard cells in blue.*
 
-**Status: not signed off.** Every level is placed at 889 ps, and both
-partitions have a first clock tree, routing and GDS (run partitions-route-1).
-The top's clock tree and routing, and the whole sign-off run at every level,
-are the next work. The open items are listed in `signoff/pending`.
+**Status: not signed off.** Both partitions are routed, with GDS, and each
+gives SIGNOFF PASS in a whole sign-off run (run partitions-route-2). The top
+is placed on views of the routed partitions, but the flow's stock clock tree
+step failed on it (run top-cts-1), so the top's clock tree, routing, GDS and
+sign-off, and flat timing across the hierarchy, are the next work. The RTL is
+not frozen yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,21 +29,21 @@ of the top rest on placed partition views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | routed +16.7 / +28.0 ps (flow's report); top placed +0.3 ps (ideal clock, estimate) | partitions-route-1, top-place-1 |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | routed +37.8 / +27.0 ps (sign-off); top placed on routed views -16.7 ps (ideal clock, estimate), no clock tree yet | partitions-route-2, top-cts-1 |
 | `cfg_clk` setup | 1778 ps | +452 ps (ideal clock) | top-place-1 |
-| Hold at FF | >= 0 | routed partitions: no violation in the flow's report; top not yet | partitions-route-1 |
+| Hold at FF | >= 0 | lane +6.2 ps, decode +9.8 ps (sign-off); top open | partitions-route-2 |
 | Depth/stencil read latency | at most 5 cycles | 4 cycles | bench `workload` |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay, skew | 600 ps (cfg 700), 100 ps (80 in a partition) | not yet, no clock tree | |
+| Insertion delay, skew | 600 ps (cfg 700), 100 ps (80 in a partition) | partitions from their clock pins: lane 217.3 ps, skew 37.5 ps; decode 198.8 ps, skew 30.5 ps; across the design open (top tree failed) | partitions-route-2, top-cts-1 |
 | SLVT share | at most 32% of cells | lane 5.5%, decode 5.4%, top 5.4% after repair (`make check-slvt`) | placement runs |
-| Outline | about 3:2 | 359.424 x 239.49 um, 1.50:1 | top-place-1 |
-| Utilization on the routed database | lanes 46%, decode 52% | 43.8% (below), 51.7% | partitions-route-1 |
+| Outline | about 3:2 | 353.808 x 235.71 um, 1.50:1 (placed) | top-cts-1 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.0%, 52.3% | partitions-route-2 |
 | Channels between partitions | at most 10 um | 2.16 um between lanes, 8.64 um under them | top-place-1 |
 | Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | set in the flow and checked by the floorplan check | |
 | Static IR drop | 1% at each partition, 1% at the top | estimates without activity: lane 0.48%, decode 0.24%, top 0.48% | placement runs |
 | Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) | placement runs |
-| DRC, LVS | clean | router markers 0 on both partitions; sign-off decks not run yet | partitions-route-1 |
+| DRC, LVS | clean | partitions pass sign-off's drc (36 windows each) and lvs; top not routed | partitions-route-2 |
 
 ## Using the repository
 
@@ -54,7 +56,8 @@ protocol models (`apt-get install rumur`).
 |---|---|
 | `make ci` | the test command: CI's checks (below) |
 | `make place` | synthesis, scan swap, floorplan, grid and placement of both partitions |
-| `make abstracts top-place top-repair` | partition views, then the top through placement and repair |
+| `make abstracts top-place top-repair` | views of the routed partitions (one session a corner), then the top through placement and repair |
+| `make top-cts top-route top-final` | the top's clock tree, routing and GDS with the stock tree step (fails, run top-cts-1) |
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
 | `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, utilization, outline and channels), and each check on its failing case |
