@@ -53,10 +53,12 @@ else
   failed+=("lane_place")
 fi
 
-# Write the partitions' views and synthesize the top on them
-run abstracts make abstracts
-run top_synth make top-synth
-run top_sdc make top-sdc
+# Write the placed partitions' views and synthesize the top on them. CI
+# routes no partition, so the views come from placement.
+placed_views="LANE_STAGE=3_place DECODE_STAGE=3_place"
+run abstracts make abstracts $placed_views
+run top_synth make top-synth $placed_views
+run top_sdc make top-sdc $placed_views
 
 # Hold each level's constraints and taps to its limits
 run early_dtl_lane signoff run signoff/dtl_lane.toml -j 4 --out build/signoff/dtl_lane.early \
