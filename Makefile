@@ -10,7 +10,7 @@ LEVELS := dtl_lane dtl_decode dtl_top
 -include scripts/checks.mk
 -include model/model.mk
 
-.PHONY: all ci bench lock clean picture
+.PHONY: all ci bench lock clean picture signoff
 
 all: place
 
@@ -31,6 +31,32 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Every level from its RTL to GDS, the hand-off views, a whole sign-off run of
+# each level and the project's own checks on the routed databases. It takes
+# some hours and runs outside CI. Every part runs, and the target fails at the
+# end if any part failed.
+signoff:
+	$(MAKE) -j 2 lane-final decode-final
+	$(MAKE) abstracts
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
+	$(MAKE) top-final
+	@failed=""; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	for level in dtl_lane dtl_decode; do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
+	done; \
+	for level in dtl_lane dtl_decode; do \
+	  wait -n || failed="$$failed partition-signoff"; \
+	done; \
+	tail -n 5 build/signoff_dtl_lane.log build/signoff_dtl_decode.log; \
+	signoff run signoff/dtl_top.toml -j 8 --out build/signoff/dtl_top || failed="$$failed dtl_top"; \
+	$(MAKE) checks CHECK_STAGE=6_final || failed="$$failed checks"; \
+	$(MAKE) check-flat-timing || failed="$$failed check-flat-timing"; \
+	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
+	echo "PASS: signoff"
 
 # Layout picture of the placed top and its partitions
 picture:

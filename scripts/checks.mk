@@ -32,13 +32,35 @@ OUTLINE_RATIO_BAND := 1.485 1.515
 CHANNEL_LIMIT := 10
 CENTRE_TOLERANCE := 0.048
 
+# Flat timing takes each level's final netlist and extracted wires. Set
+# FLAT_TOP_ODB to a top database before routing to time the routed partitions
+# under that top's netlist, with its wires estimated from the placement.
+FLAT_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
+FLAT_TOP_NETLIST ?= $(call FLAT_RESULTS,dtl_top)/6_final.v
+FLAT_TOP_SPEF ?= $(call FLAT_RESULTS,dtl_top)/6_final.spef
+FLAT_TOP_ODB ?=
+FLAT_LANE_NETLIST ?= $(call FLAT_RESULTS,dtl_lane)/6_final.v
+FLAT_LANE_SPEF ?= $(call FLAT_RESULTS,dtl_lane)/6_final.spef
+FLAT_DECODE_NETLIST ?= $(call FLAT_RESULTS,dtl_decode)/6_final.v
+FLAT_DECODE_SPEF ?= $(call FLAT_RESULTS,dtl_decode)/6_final.spef
+
+# Insertion limits of the mean arrival from the core_clk port ("Perpignan-DTL
+# specification", Clocks), and the skew across the design, in ps
+FLAT_INSERTION_LIMITS := core_clk 600 cfg_clk 700
+FLAT_SKEW_LIMIT := 100
+flat_timing_env = env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_ODB=$(FLAT_TOP_ODB) \
+  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+  FLAT_DECODE_NETLIST=$(FLAT_DECODE_NETLIST) FLAT_DECODE_SPEF=$(FLAT_DECODE_SPEF) \
+  FLAT_INSERTION_LIMITS="$(FLAT_INSERTION_LIMITS)" FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
+
 # Run one check: $(call check_run,NAME,SECONDS,LOG,COMMAND)
 check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 
 # End a target that ran several parts: $(call check_verdict,TARGET)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
-.PHONY: checks test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline
+.PHONY: checks test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
+  check-flat-timing test-flat-timing-bad
 
 # Run every part of a target, and fail at the end if any part failed
 check-four-state:
@@ -83,6 +105,10 @@ check-outline:
 	  env CHECK_ODB=$(CHECK_TOP_ODB) OUTLINE_RATIO_BAND="$(OUTLINE_RATIO_BAND)" CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
 	  CENTRE_TOLERANCE=$(CENTRE_TOLERANCE) $(CHECK_OPENROAD) scripts/check_outline.tcl)
 
+check-flat-timing:
+	@$(call check_run,flat timing across the hierarchy,2400,flat_timing/check.log, \
+	  $(flat_timing_env) FLAT_BUILD=$(CHECK_BUILD)/flat_timing/run scripts/flat_timing.sh)
+
 # Run each check on its bad case, which it must reject for the planted fault
 test-checks:
 	@failed=0; \
@@ -92,6 +118,11 @@ test-checks:
 	tests/cases/utilization_bad/run.sh $(CHECK_LANE_ODB) flow/dtl_lane/config.mk "$(UTILIZATION_BAND_LANE)" || failed=1; \
 	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) || failed=1; \
 	$(call check_verdict,test-checks)
+
+# Flat timing on a lane whose wires lack one net. It needs the top, so it
+# stays out of test-checks until the top is routed.
+test-flat-timing-bad:
+	@$(flat_timing_env) tests/cases/flat_timing_bad/run.sh
 
 checks:
 	@failed=""; \

@@ -1,6 +1,6 @@
 # Top level flow settings
 
-DTL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export DTL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 DTL_ABSTRACTS ?= $(DTL_ROOT)/build/flow/abstracts
 
 export DESIGN_NAME = dtl_top
@@ -49,10 +49,34 @@ export PDN_TCL = $(DTL_ROOT)/flow/scripts/top_pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
 
-# Clock tree, built by the stock tree builder on the top's own registers and
-# the partitions' clock pins, with hold repair at the flow's margin
-export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
+# Clock tree. The stock tree builder builds the tree of the top's own
+# registers, and the hook then feeds it, the divider's clock gate and each
+# partition's clock pin through buffer lines and delay stages, so that every
+# register leaf arrives DTL_CLOCK_TARGET ps after the core_clk port at the slow
+# corner and DTL_CLOCK_TARGET_FAST ps at the fast one. The fast target is
+# where lane 3's line, the longest, arrives with no delay stage.
+# DTL_CLOCK_FEED is the line's buffer and its spacing in um, and
+# DTL_CLOCK_TOLERANCE how far from a target a group may arrive before the
+# hook warns. Timing repair follows in the hook.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(DTL_ROOT)/flow/scripts/top_cts_post.tcl
+export DTL_CLOCK_TARGET = 450
+export DTL_CLOCK_TARGET_FAST = 295
+export DTL_CLOCK_FEED = BUFx16f_ASAP7_75t_L 40
+export DTL_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
+export DTL_CLOCK_TOLERANCE = 20
+export DTL_CLOCK_INSERTION = 410 490
 export HOLD_SLACK_MARGIN = 15
+
+# Hold is repaired with the fast corner alone loaded, after the tree
+# (top_hold.tcl), and not at global routing. With both corners loaded, cfg_clk
+# takes the slow latency up to the divider at the fast corner as well, which
+# shows about 300 ps of false hold misses on paths into cfg_clk registers and
+# hides real ones out of them.
+export DTL_HOLD_APART = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing and GDS, with the routed partitions' layouts merged in. The SRAMs
 # inside them have only empty layouts in this kit.

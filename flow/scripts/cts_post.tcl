@@ -172,7 +172,8 @@ foreach net [expr {$limit eq "" ? {} : [$block getNets]}] {
 # Buffer each output port that a logic cell drives straight, with the cell of
 # the flow's own input buffers. Scan stitching after placement joins a chain's
 # last flop to its scan_out port, where the flop's output net may also feed
-# logic.
+# logic. Nets held dont_touch, the top's wires from a port to a partition pin,
+# are left alone.
 set port_buffer ""
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -187,7 +188,8 @@ foreach bterm [$block getBTerms] {
 set index 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]
+      || [set driver [$net getFirstOutput]] eq "NULL"} {
     continue
   }
   set driver_master [[[$driver getInst] getMaster] getName]
@@ -227,8 +229,15 @@ foreach corner {slow fast} {
   }
 }
 
-# Repair setup, then hold, with the tree in
-repair_timing_helper
+# Repair setup, then hold, with the tree in. A level with a divided clock
+# repairs hold in a session of its own with the fast corner alone
+# (DTL_HOLD_APART), because with both corners loaded the divided clock gets
+# the slow corner's latency up to its divider at the fast one too.
+if {[info exists ::env(DTL_HOLD_APART)] && $::env(DTL_HOLD_APART)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,9 +4,10 @@
 # wire (51 ohm/um) would make the tree builder overbuffer.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock net. The tree builder would put them
+# Take the macro clock pins off the clock net. The tree builder would put them
 # on a macro tree of their own, balanced apart from the registers, so they are
-# hung on the register tree once it is built (cts_post.tcl).
+# hung on the register tree once it is built. In a partition the macros are
+# SRAMs (cts_post.tcl), at the top the partitions (top_cts_post.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -20,4 +21,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+puts "Took [llength $::sram_clock_pins] macro clock pins off the clock net"

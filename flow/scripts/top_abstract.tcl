@@ -69,6 +69,22 @@ if {$stage < 4} {
   puts "Set $zeroed clock tree paths to zero in the ideal-clock view"
 }
 
+# Record the mean clock arrival of the partition's registers after its clock
+# pin. The top's tree drives the pin so that this mean meets the common
+# target, and the view's clock tree paths give only the earliest and the
+# latest sink, SRAMs included.
+source /opt/signoff/sdc.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+if {[dict exists $latencies core_clk]} {
+  set values [lmap {pin corners} [dict get $latencies core_clk] {lindex [dict values $corners] 0}]
+  set insertion [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  set insertion_out [open $out_dir/${design}_$corner.insertion w]
+  puts $insertion_out $insertion
+  close $insertion_out
+  puts [format "Clock arrival of %s at the %s corner: %.1f ps after the clock pin, mean of %d registers" \
+    $design $corner $insertion [llength $values]]
+}
+
 # Record the partition's power at default activity, for the top's drop analysis
 set power [lindex [sta::design_power [sta::cmd_scene]] 3]
 set power_out [open $out_dir/${design}_$corner.power w]

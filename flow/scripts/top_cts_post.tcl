@@ -1,0 +1,321 @@
+# Top clock structure
+
+# ORFS sources this hook inside a procedure, so the settings that the
+# procedures below share are global.
+#
+# The stock tree builder has built the tree of the top's own registers, with
+# the partitions' clock pins taken off the clock net (cts_pre.tcl). Every
+# register leaf of the design must arrive at one target, so each group of
+# leaves gets a line of buffers from a root buffer at the core_clk port,
+# lengthened by delay stages ahead of its last buffer: the top's core_clk
+# registers, the cfg_clk registers through the divider's clock gate, and each
+# partition, whose clock pin is driven at the target less its registers' mean
+# arrival after the pin. The delay stages mix two Vt flavors, whose delays
+# scale differently from SS to FF, so that the groups meet at the fast corner
+# too and the hold of the links between them is not spent on skew.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::target $::env(DTL_CLOCK_TARGET)
+lassign $::env(DTL_CLOCK_FEED) feed_name feed_spacing
+set ::feed_master [[ord::get_db] findMaster $feed_name]
+set ::target_fast $::env(DTL_CLOCK_TARGET_FAST)
+set ::delay_masters [lmap name $::env(DTL_CLOCK_DELAY_CELLS) {[ord::get_db] findMaster $name}]
+if {[llength $::delay_masters] != 2} {
+  error "DTL_CLOCK_DELAY_CELLS names [llength $::delay_masters] cells, not two"
+}
+set root_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set ::feed_step [ord::microns_to_dbu $feed_spacing]
+
+# Time with the tree and the constraints as after it
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc]
+set_propagated_clock [all_clocks]
+
+# Centre of a placed instance or pin box
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Point of a core location nearest to x y
+proc in_core {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+# Add a buffer from one net to another, centred on a point. Detailed
+# placement legalizes it with the repair after the tree.
+proc add_buffer {master name input output x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# New clock net
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Mean arrival of a clock's registers at the slow and the fast corner, in ps
+proc register_mean {clock} {
+  estimate_parasitics -placement
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies $clock]} {
+    error "$clock reaches no register"
+  }
+  set means {}
+  foreach corner {slow fast} {
+    set values [lmap {pin corners} [dict get $latencies $clock] {dict get $corners $corner}]
+    lappend means [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $means
+}
+
+# Arrival of core_clk at a pin at the slow and the fast corner, in ps
+proc pin_arrival {pin} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set arrivals {}
+  foreach corner {slow fast} {
+    if {![dict exists $times core_clk $corner]} {
+      error "core_clk does not reach [get_full_name $pin] at the $corner corner"
+    }
+    lappend arrivals [sta::time_sta_ui [dict get $times core_clk $corner]]
+  }
+  return $arrivals
+}
+
+# Arrivals at a partition's registers, from its clock pin and the mean
+# arrival after the pin at each corner
+proc arrival_below {pin paths} {
+  lmap arrival [pin_arrival $pin] path $paths {expr {$arrival + $path}}
+}
+
+# Arrivals of cfg_clk's registers. With both corners loaded, the fast corner
+# takes the slow latency up to the divider's clock gate, so the fast figure is
+# moved by the difference at the gate's clock pin.
+proc cfg_arrival {} {
+  lassign [register_mean cfg_clk] slow fast
+  lassign [pin_arrival $::gate_clock_pin] gate_slow gate_fast
+  list $slow [expr {$fast - $gate_slow + $gate_fast}]
+}
+
+# Mean register arrival of a partition after its clock pin at one corner, in
+# ps, as its views were written
+proc view_insertion {master corner} {
+  set lib [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) */${master}_$corner.lib]
+  if {$lib eq ""} {
+    error "No $corner view of $master"
+  }
+  set channel [open [file rootname $lib].insertion]
+  set insertion [string trim [read $channel]]
+  close $channel
+  return $insertion
+}
+
+# Add a delay stage between a net and the sinks, at a point
+proc add_stage {master name input sinks x y} {
+  set output [add_clock_net "${name}_net"]
+  add_buffer $master $name $input $output $x $y
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Remove a delay stage and give its sinks back to its input net
+proc remove_stage {name input sinks} {
+  set buffer [[ord::get_db_block] findInst $name]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Feed a group of sinks from the root net along a line of buffers, vertical
+# leg first, and return the line's last buffer
+proc feed_line {name root_net sinks x y} {
+  global feed_master feed_step root_x root_y
+  set length [expr {abs($y - $root_y) + abs($x - $root_x)}]
+  set count [expr {max(1, ($length + $feed_step - 1) / $feed_step)}]
+  set input $root_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {min($length, $index * $feed_step)}]
+    set vertical [expr {min($distance, abs($y - $root_y))}]
+    set horizontal [expr {$distance - $vertical}]
+    set point_y [expr {$root_y + ($y >= $root_y ? $vertical : -$vertical)}]
+    set point_x [expr {$root_x + ($x >= $root_x ? $horizontal : -$horizontal)}]
+    set output [add_clock_net "clock_${name}_feed_$index"]
+    add_buffer $feed_master "clock_${name}_feed_buffer_$index" $input $output {*}[in_core $point_x $point_y]
+    set input $output
+  }
+  foreach iterm $sinks {
+    $iterm connect $input
+  }
+  puts [format "Clock group %s: %d feed buffers over %.1f um" $name $count \
+    [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  return [[ord::get_db_block] findInst "clock_${name}_feed_buffer_$count"]
+}
+
+# Add delay stages ahead of a group's last line buffer, so that its arrivals
+# meet the slow and the fast target. Each stage drives only the next stage or
+# that buffer, so every stage of a cell adds the same delay. One trial stage
+# of each of the two delay cells gives their steps at both corners, and the
+# counts of each solve the two targets. Where that needs a negative count, the
+# slow target alone sets the count of one cell.
+proc delay_group {name last_buffer x y arrival_command} {
+  global delay_masters target target_fast
+  lassign [in_core $x $y] stage_x stage_y
+  set sinks [list [$last_buffer findITerm A]]
+  set totals [lmap master $delay_masters {expr 0}]
+  set stage 0
+
+  # A trial stage drives the last buffer, while a stage in a chain drives a
+  # smaller one, so the counts fall short and are solved again from the new end
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set input [[lindex $sinks 0] getNet]
+    lassign [{*}$arrival_command] slow fast
+
+    # Steps of one stage of each cell
+    set steps {}
+    foreach master $delay_masters {
+      set trial_name "clock_${name}_delay_trial"
+      add_stage $master $trial_name $input $sinks $stage_x $stage_y
+      lassign [{*}$arrival_command] trial_slow trial_fast
+      remove_stage $trial_name $input $sinks
+      lappend steps [expr {$trial_slow - $slow}] [expr {$trial_fast - $fast}]
+    }
+    lassign $steps first_slow first_fast second_slow second_fast
+
+    # Counts of each cell
+    set need_slow [expr {$target - $slow}]
+    set need_fast [expr {$target_fast - $fast}]
+    set determinant [expr {$first_slow * $second_fast - $second_slow * $first_fast}]
+    if {$determinant == 0} {
+      set counts [list [expr {$need_slow / $first_slow}] 0]
+    } else {
+      set first [expr {($need_slow * $second_fast - $second_slow * $need_fast) / $determinant}]
+      set second [expr {($first_slow * $need_fast - $need_slow * $first_fast) / $determinant}]
+      if {$first < 0} {
+        set counts [list 0 [expr {$need_slow / $second_slow}]]
+      } elseif {$second < 0} {
+        set counts [list [expr {$need_slow / $first_slow}] 0]
+      } else {
+        set counts [list $first $second]
+      }
+    }
+    set counts [lmap count $counts {expr {max(0, round($count))}}]
+    if {[tcl::mathop::+ {*}$counts] == 0} {
+      break
+    }
+
+    # Stages, the first cell's ahead of the second's
+    foreach master $delay_masters count $counts {
+      for {set index 0} {$index < $count} {incr index} {
+        incr stage
+        set input [add_stage $master "clock_${name}_delay_buffer_$stage" $input $sinks $stage_x $stage_y]
+      }
+    }
+    set totals [lmap total $totals count $counts {expr {$total + $count}}]
+  }
+  set counts $totals
+  lassign [{*}$arrival_command] slow fast
+  if {abs($slow - $target) > $::env(DTL_CLOCK_TOLERANCE)} {
+    utl::warn FLW 902 [format "Clock group %s arrives at %.1f ps at the slow corner, against %s ps" \
+      $name $slow $target]
+  }
+  if {abs($fast - $target_fast) > $::env(DTL_CLOCK_TOLERANCE)} {
+    utl::warn FLW 903 [format "Clock group %s arrives at %.1f ps at the fast corner, against %s ps" \
+      $name $fast $target_fast]
+  }
+  puts [format "Clock group %s: %s, arrives at %.1f ps (slow) and %.1f ps (fast)" $name \
+    [join [lmap master $delay_masters count $counts {format "%d %s" $count [$master getName]}] ", "] \
+    $slow $fast]
+}
+
+# Root buffer inside the core by the core_clk port, driving every group
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+lassign [in_core {*}[box_centre [$port getBBox]]] ::root_x ::root_y
+set ::root_x [expr {$::root_x + [ord::microns_to_dbu 3.0]}]
+set tree_roots [lmap iterm [$port_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} continue
+  set iterm
+}]
+set root_net [add_clock_net clock_root]
+add_buffer $root_master clock_root_buffer $port_net $root_net $::root_x $::root_y
+
+# Top registers on core_clk, through the root of the tree just built
+foreach iterm $tree_roots {
+  $iterm disconnect
+}
+lassign [box_centre [[[lindex $tree_roots 0] getInst] getBBox]] x y
+set groups {}
+lappend groups [list core [feed_line core $root_net $tree_roots $x $y] $x $y {register_mean core_clk}]
+
+# Registers on cfg_clk, through the divider's clock gate. Its clock pin comes
+# off the tree, and a tree buffer left with no load is removed.
+set gate [sta::sta_to_db_inst [get_cells u_clock_divider?u_cfg_clock_gate?u_icg]]
+set gate_pin [$gate findITerm CLK]
+set tree_net [$gate_pin getNet]
+$gate_pin disconnect
+while {[llength [$tree_net getITerms]] == 1 && [$tree_net getFirstOutput] ne "NULL"} {
+  set buffer [[$tree_net getFirstOutput] getInst]
+  set tree_net [[$buffer findITerm A] getNet]
+  set unused [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $unused
+}
+lassign [box_centre [[$gate_pin getInst] getBBox]] x y
+set ::gate_clock_pin [get_pins [$gate getName]/CLK]
+lappend groups [list cfg [feed_line cfg $root_net [list $gate_pin] $x $y] $x $y cfg_arrival]
+
+# Partitions, each at the target less the mean arrival of its registers
+# after its clock pin. The line runs up or down to the channel between the
+# lane row and the decode partition, then along it under the pin.
+set partitions {}
+foreach iterm $::sram_clock_pins {
+  dict set partitions [[$iterm getInst] getName] $iterm
+}
+set lane_bottom [$block getDieArea]
+set lane_bottom [$lane_bottom yMax]
+set decode_top 0
+dict for {name iterm} $partitions {
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] getName] eq "dtl_lane"} {
+    set lane_bottom [expr {min($lane_bottom, [$box yMin])}]
+  } else {
+    set decode_top [expr {max($decode_top, [$box yMax])}]
+  }
+}
+set channel_y [expr {($lane_bottom + $decode_top) / 2}]
+dict for {name iterm} $partitions {
+  set master [[$iterm getInst] getMaster]
+  set paths [lmap corner {slow fast} {view_insertion [$master getName] $corner}]
+  set pin [get_pins $name/[[$iterm getMTerm] getName]]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  puts [format "Partition %s: registers %.1f and %.1f ps after the pin, pin at (%.2f %.2f)" $name {*}$paths \
+    [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  set group [regsub -all {[^A-Za-z0-9]} $name _]
+  lappend groups [list $group [feed_line $group $root_net [list $iterm] $pin_x $channel_y] \
+    $pin_x $channel_y [list arrival_below $pin $paths]]
+}
+
+# Delay stages of every group, once every line loads the root buffer
+foreach group $groups {
+  delay_group {*}$group
+}
+
+# SRAM hanging in cts_post.tcl has nothing to do at the top
+set ::sram_clock_pins {}
+source $::env(DTL_ROOT)/flow/scripts/cts_post.tcl
