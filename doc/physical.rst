@@ -15,7 +15,9 @@ Die plan
 The four lanes stand in a row along the north edge of the die, lane 0 in the
 west, so that each lane's depth/stencil pins face the die edge where the
 depth/stencil unit connects. The decode partition lies centred under the row,
-with its AXI4 pins towards the die's south edge. The top's own logic (command
+with its AXI4 pins towards the die's south edge. A strip of rows 5.4 um high
+runs along the north and the south edge, outside the partitions, and holds the
+buffers of the depth/stencil and AXI4 ports. The top's own logic (command
 queue, scoreboard, AXI4-Lite slave and the link register stages) fills the
 space beside the decode partition and the channel between the lane row and the
 decode partition, where the fill links run. Channels are at most 10 um wide.
@@ -30,13 +32,13 @@ decode partition, where the fill links run. Channels are at most 10 um wide.
    * - ``dtl_lane``
      - 80.892 x 140.67
      - 78.732 x 138.51
-     - four in a row on the north edge, 2.16 um apart
+     - four in a row under the north port strip, 2.16 um apart
    * - ``dtl_decode``
      - 116.262 x 86.40
      - 114.102 x 84.24
      - centred under the lane row, 8.64 um below it
    * - ``dtl_top``
-     - 353.808 x 235.71
+     - 369.792 x 246.51
      - the whole die
      - 1.50:1, derived in the section on the top level
 
@@ -496,6 +498,97 @@ hold time of 50 ps at every corner, and the early clock meets most of it
 without hold buffers. Setup into the SRAMs keeps 409 ps in the lane and
 156 ps in the decode partition after routing.
 
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+The stock tree builder cannot balance the top. It puts the partitions' clock
+pins on a macro tree of their own, and it has no way to give a pin the arrival
+that a partition needs (run top-cts-1). At the top, ``cts_pre.tcl`` therefore
+takes the five partition clock pins off the clock net, the builder makes the
+tree of the top's own registers (``BUFx16f`` SLVT), and
+``flow/scripts/top_cts_post.tcl`` then builds the rest.
+
+1. A root buffer by the ``core_clk`` port drives seven groups: the top's
+   register tree, the divider's clock gate with the cfg_clk registers behind
+   it, and each partition's clock pin.
+2. Each group gets a line of ``BUFx16f`` LVT buffers every 40 um
+   (``DTL_CLOCK_FEED``). A partition's line runs from the root to the channel
+   between the lane row and the decode partition, then along the channel to a
+   point under its pin.
+3. Delay stages go ahead of each line's last buffer, so that the group's
+   registers arrive at ``DTL_CLOCK_TARGET`` (450 ps) at SS and at
+   ``DTL_CLOCK_TARGET_FAST`` (295 ps) at FF. A partition's registers are taken
+   at its pin's arrival plus their mean arrival after the pin, which the
+   partition's view session records for each corner
+   (``build/flow/abstracts/*.insertion``).
+
+The two targets matter because the groups' delays scale differently from SS to
+FF. A top port wired straight to a lane pin has a hold budget of 0 from the
+top's own registers, so a lane whose registers arrive 20 ps after the top's at
+FF misses hold on its ``ds_`` inputs by about that much, and those nets take
+no buffer. The delay stages are ``BUFx2`` in RVT and SLVT, whose FF to SS ratios
+are about 0.5 and 0.7. One trial stage of each gives their steps at both
+corners, and the counts of each solve both targets, repeated from the new end
+until no stage is missing. Lane 3's line is the longest and has no delay
+stage, so its arrival at FF (about 296 ps) sets the fast target. Where the two
+targets need a negative count, the slow target decides alone. This happens for
+the cfg_clk group, whose tree behind the clock gate is short, so its registers
+arrive about 45 ps early at FF (estimate).
+
+The figures below are the hook's estimates from placement (run top-route-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Line buffers
+     - Delay stages (RVT, SLVT)
+     - SS (ps)
+     - FF (ps)
+   * - top registers (``core_clk``)
+     - 1
+     - 0, 14
+     - 456.8
+     - 293.7
+   * - cfg_clk registers
+     - 2
+     - 0, 26
+     - 445.5
+     - 248.0
+   * - ``u_decode``
+     - 5
+     - 0, 8
+     - 454.7
+     - 289.2
+   * - ``u_lane0``
+     - 2
+     - 0, 12
+     - 451.3
+     - 293.0
+   * - ``u_lane1``
+     - 4
+     - 0, 8
+     - 448.8
+     - 294.5
+   * - ``u_lane2``
+     - 6
+     - 1, 3
+     - 455.2
+     - 299.2
+   * - ``u_lane3``
+     - 8
+     - 0, 0
+     - 440.2
+     - 295.9
+
+With both corners loaded, OpenSTA gives cfg_clk the slow corner's latency up
+to the divider at the fast corner too. The top's flow shows about 300 ps of
+false hold misses into cfg_clk registers there and hides real ones out of
+them. The hook therefore repairs setup only (``DTL_HOLD_APART``), and
+``flow/scripts/top_hold.tcl`` repairs hold in an ORFS session of its own with
+``CORNERS=fast``. The top also skips the repair at global routing
+(``SKIP_INCREMENTAL_REPAIR``), which would load both corners again.
+
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -767,9 +860,9 @@ routed, partitions and is an estimate.
 Floorplan
 ~~~~~~~~~
 
-The lanes stand in a row with their north edges on the die's north edge, lane
+The lanes stand in a row with their north edges on the north port strip, lane
 0 in the west, and the decode partition is centred under the row with its
-south edge on the die's south edge. All five are unturned (R0). The top's
+south edge on the south port strip. All five are unturned (R0). The top's
 ``config.mk`` reads the partition sizes from their LEF views and derives the
 die from them, so the die follows the partitions when they are resized.
 
@@ -788,27 +881,30 @@ die from them, so the die follows the partitions when they are resized.
    * - channel under the lanes (``DTL_DECODE_CHANNEL``)
      - two row halos and 16 rows for the link stages
      - 8.64
+   * - port strips (``DTL_PORT_STRIP``)
+     - 20 rows, of which the row halo leaves 12 for port and hold buffers
+     - 5.4
    * - die height
-     - lane, channel and decode partition
-     - 235.71
+     - lane, channel, decode partition and both port strips
+     - 246.51
    * - die width
      - 1.5 times the height, rounded up to 0.432 um
-     - 353.808
+     - 369.792
    * - lane row
      - four lanes and three gaps, centred
      - 330.048
 
 The width step of 0.432 um is the least common multiple of the site width
 (0.054 um) and the M5 track pitch (0.048 um). The height is a whole number of
-rows (873), because every size in it is. The die is wider than the lane row,
+rows (913), because every size in it is. The die is wider than the lane row,
 since the decode partition's SRAMs fix its height at 86.4 um and a 3:2 die
-then needs 354 um.
+then needs 370 um.
 
 ``place_macro`` moves each origin onto the M5 track grid, so that the
 partition pins meet the top's tracks. The gaps between lanes therefore come
 out at 2.148 to 2.196 um. The floorplan script stops with an error when the
 partitions no longer fit the planned channels, or when a lane or the decode
-partition leaves its die edge.
+partition leaves its port strip.
 
 .. list-table::
    :header-rows: 1
@@ -817,26 +913,27 @@ partition leaves its die edge.
      - Lower left (um)
      - Upper right (um)
    * - ``u_lane0``
-     - 11.904, 95.040
-     - 92.796, 235.710
+     - 19.872, 100.440
+     - 100.764, 241.110
    * - ``u_lane1``
-     - 94.944, 95.040
-     - 175.836, 235.710
+     - 102.960, 100.440
+     - 183.852, 241.110
    * - ``u_lane2``
-     - 177.984, 95.040
-     - 258.876, 235.710
+     - 186.000, 100.440
+     - 266.892, 241.110
    * - ``u_lane3``
-     - 261.072, 95.040
-     - 341.964, 235.710
+     - 269.040, 100.440
+     - 349.932, 241.110
    * - ``u_decode``
-     - 118.800, 0.000
-     - 235.062, 86.400
+     - 126.768, 5.400
+     - 243.030, 91.800
 
 The core is the whole die, and the rows are then cut back to where the top's
 cells belong. Rows beside and between the lanes are removed, and the rows
-south of the channel end at the decode partition's east edge. What remains is
-the south-west corner, which takes the top's own logic beside its ports, and
-the channel under the lanes, which takes the link stages. The row on the
+beside the decode partition end at its east edge. What remains is the
+south-west corner, which takes the top's own logic beside its ports, the
+channel under the lanes, which takes the link stages, and the two port
+strips. The row on the
 die's south edge is removed as well, because pdngen drops the vias on a rail
 that sticks out of the die (PDN-0195). Rows end 2.16 um from a partition
 (``MACRO_ROWS_HALO_X`` and ``_Y``), so the gaps between lanes carry wires only.
@@ -864,11 +961,13 @@ Pins
      - from 2 um up to the top of the decode partition, by interface
      - M4
 
-A depth/stencil or AXI4 port is wired straight to a partition pin at the same
-die edge. Its pin is put on the nearest M7 track to that partition pin, above
-the partitions' layers (M1 to M5), so the route is a via stack. The nets are
-marked dont_touch, because a port buffer or repeater on them could only be
-placed far from both ends. On the west edge the pins are spread evenly in
+A depth/stencil or AXI4 port leads to a partition pin at the same die edge.
+Its pin is put on the nearest M7 track to that partition pin, above the
+partitions' layers (M1 to M5), and its port buffer, with any hold buffers,
+sits in the port strip between them. Sign-off wants a buffer at every port
+that switches, and a partition pin is not one. The hold buffers are needed
+because a port's hold budget counts from the top's own registers, while the
+partition's registers can arrive a few ps later at FF. On the west edge the pins are spread evenly in
 groups, from south to north: AXI4-Lite write, AXI4-Lite read, tile scheduler,
 clock, resets and phase, scan.
 

@@ -94,6 +94,7 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 # Views of the routed top, one OpenROAD session for each corner as for the
 # partitions

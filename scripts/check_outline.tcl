@@ -1,6 +1,6 @@
 # Top-level outline and channel check
 
-foreach name {CHECK_ODB OUTLINE_RATIO_BAND CHANNEL_LIMIT CENTRE_TOLERANCE} {
+foreach name {CHECK_ODB OUTLINE_RATIO_BAND CHANNEL_LIMIT CENTRE_TOLERANCE PORT_STRIP} {
   if {![info exists ::env($name)]} {
     puts "FAIL: $name is not set"
     exit 2
@@ -13,6 +13,7 @@ set die [$block getDieArea]
 lassign $::env(OUTLINE_RATIO_BAND) ratio_low ratio_high
 set channel_limit $::env(CHANNEL_LIMIT)
 set centre_tolerance $::env(CENTRE_TOLERANCE)
+set strip [expr {round($::env(PORT_STRIP) * $dbu)}]
 puts "Checking the outline of [$block getName] in $::env(CHECK_ODB)"
 set failures 0
 proc fail {message} {
@@ -52,15 +53,15 @@ if {[llength $lanes] != 4 || [llength $decode] != 1} {
 }
 set decode [lindex $decode 0]
 
-# Lanes in a row on the north edge, lane 0 in the west
+# Lanes in a row under the north port strip, lane 0 in the west
 set failures_before $failures
 set previous ""
 set gaps {}
 foreach lane $lanes {
   set box [$lane getBBox]
   puts "[$lane getName]: ([um [$box xMin]], [um [$box yMin]]) to ([um [$box xMax]], [um [$box yMax]])"
-  if {[$box yMax] != [$die yMax]} {
-    fail "[$lane getName] ends at y = [um [$box yMax]] um, not on the north edge at [um [$die yMax]] um"
+  if {[$box yMax] != [$die yMax] - $strip} {
+    fail "[$lane getName] ends at y = [um [$box yMax]] um, not under the north port strip at [um [expr {[$die yMax] - $strip}]] um"
   }
   if {$previous ne ""} {
     set before [$previous getBBox]
@@ -78,17 +79,17 @@ foreach lane $lanes {
   set previous $lane
 }
 if {$failures == $failures_before} {
-  puts "ok: lanes in a row on the north edge, channels of [join $gaps {, }] um"
+  puts "ok: lanes in a row under the north port strip, channels of [join $gaps {, }] um"
 }
 
-# Decode partition on the south edge, centred under the lanes
+# Decode partition on the south port strip, centred under the lanes
 set box [$decode getBBox]
 set row_low [[[lindex $lanes 0] getBBox] xMin]
 set row_high [[[lindex $lanes end] getBBox] xMax]
 set lane_bottom [tcl::mathfunc::min {*}[lmap lane $lanes {[$lane getBBox] yMin}]]
 puts "[$decode getName]: ([um [$box xMin]], [um [$box yMin]]) to ([um [$box xMax]], [um [$box yMax]])"
-if {[$box yMin] != [$die yMin]} {
-  fail "[$decode getName] starts at y = [um [$box yMin]] um, not on the south edge at [um [$die yMin]] um"
+if {[$box yMin] != [$die yMin] + $strip} {
+  fail "[$decode getName] starts at y = [um [$box yMin]] um, not on the south port strip at [um [expr {[$die yMin] + $strip}]] um"
 }
 set channel [expr {$lane_bottom - [$box yMax]}]
 if {$channel < 0} {

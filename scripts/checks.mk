@@ -32,6 +32,11 @@ OUTLINE_RATIO_BAND := 1.485 1.515
 CHANNEL_LIMIT := 10
 CENTRE_TOLERANCE := 0.048
 
+# Port strips along the north and south edges, in um, which hold the buffers
+# of the ports that lead to partition pins ("Perpignan-DTL physical plan", Die
+# plan)
+PORT_STRIP := 5.4
+
 # Flat timing takes each level's final netlist and extracted wires. Set
 # FLAT_TOP_ODB to a top database before routing to time the routed partitions
 # under that top's netlist, with its wires estimated from the placement.
@@ -103,7 +108,7 @@ check-utilization:
 check-outline:
 	@$(call check_run,outline of dtl_top,300,outline/dtl_top.log, \
 	  env CHECK_ODB=$(CHECK_TOP_ODB) OUTLINE_RATIO_BAND="$(OUTLINE_RATIO_BAND)" CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
-	  CENTRE_TOLERANCE=$(CENTRE_TOLERANCE) $(CHECK_OPENROAD) scripts/check_outline.tcl)
+	  CENTRE_TOLERANCE=$(CENTRE_TOLERANCE) PORT_STRIP=$(PORT_STRIP) $(CHECK_OPENROAD) scripts/check_outline.tcl)
 
 check-flat-timing:
 	@$(call check_run,flat timing across the hierarchy,2400,flat_timing/check.log, \
@@ -116,7 +121,7 @@ test-checks:
 	tests/cases/scan_shift_bad/run.sh $(CHECK_TOP_ODB) || failed=1; \
 	tests/cases/slvt_bad/run.sh $(CHECK_LANE_ODB) $(SLVT_LIMIT) || failed=1; \
 	tests/cases/utilization_bad/run.sh $(CHECK_LANE_ODB) flow/dtl_lane/config.mk "$(UTILIZATION_BAND_LANE)" || failed=1; \
-	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) || failed=1; \
+	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) $(PORT_STRIP) || failed=1; \
 	$(call check_verdict,test-checks)
 
 # Flat timing on a lane whose wires lack one net. It needs the top, so it

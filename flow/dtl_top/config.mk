@@ -28,13 +28,17 @@ export DTL_CONSTRAINTS = $(DTL_ROOT)/flow/constraints
 export SCAN_ENABLE_FREE = 1
 export LAYER_PARASITICS_FILE = $(DTL_ROOT)/flow/scripts/top_setrc.tcl
 
-# Floorplan: the lane row over a channel over the decode partition, 3:2 wide,
-# with the width rounded up to whole sites and M5 tracks (0.432 um). The sizes
-# are read from the partition views, so the die follows the partitions.
+# Floorplan: the lane row over a channel over the decode partition, between
+# two port strips along the north and south edges, 3:2 wide, with the width
+# rounded up to whole sites and M5 tracks (0.432 um). The strips hold the
+# buffers of the ports that lead to partition pins, 20 rows each, of which the
+# rows' halo around the partitions leaves 12. The sizes are read from the
+# partition views, so the die follows the partitions.
 export DTL_LANE_CHANNEL = 2.16
 export DTL_DECODE_CHANNEL = 8.64
-export DIE_AREA := $(shell awk -v channel=$(DTL_DECODE_CHANNEL) \
-  '/^ *SIZE/ {height += $$4} END {height += channel; step = 0.432; \
+export DTL_PORT_STRIP = 5.4
+export DIE_AREA := $(shell awk -v channel=$(DTL_DECODE_CHANNEL) -v strip=$(DTL_PORT_STRIP) \
+  '/^ *SIZE/ {height += $$4} END {height += channel + 2 * strip; step = 0.432; \
   printf "0 0 %.3f %.3f", int(1.5 * height / step + 0.999) * step, height}' \
   $(DTL_ABSTRACTS)/dtl_lane.lef $(DTL_ABSTRACTS)/dtl_decode.lef)
 export CORE_AREA := $(DIE_AREA)
@@ -70,13 +74,16 @@ export DTL_CLOCK_TOLERANCE = 20
 export DTL_CLOCK_INSERTION = 410 490
 export HOLD_SLACK_MARGIN = 15
 
-# Hold is repaired with the fast corner alone loaded, after the tree
-# (top_hold.tcl), and not at global routing. With both corners loaded, cfg_clk
-# takes the slow latency up to the divider at the fast corner as well, which
-# shows about 300 ps of false hold misses on paths into cfg_clk registers and
-# hides real ones out of them.
-export DTL_HOLD_APART = 1
+# Hold of the paths to and from the cfg_clk registers is repaired with the
+# fast corner alone loaded, after the tree (top_hold.tcl), and not at global
+# routing. With both corners loaded, cfg_clk takes the slow latency up to the
+# divider at the fast corner as well, which shows about 300 ps of false hold
+# misses on paths into cfg_clk registers and hides real ones out of them.
+export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Routing: slew and setup repair on global routing in a hook of its own
+export POST_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_post.tcl
 
 # Routing and GDS, with the routed partitions' layouts merged in. The SRAMs
 # inside them have only empty layouts in this kit.

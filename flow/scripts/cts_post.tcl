@@ -229,12 +229,19 @@ foreach corner {slow fast} {
   }
 }
 
-# Repair setup, then hold, with the tree in. A level with a divided clock
-# repairs hold in a session of its own with the fast corner alone
-# (DTL_HOLD_APART), because with both corners loaded the divided clock gets
-# the slow corner's latency up to its divider at the fast one too.
-if {[info exists ::env(DTL_HOLD_APART)] && $::env(DTL_HOLD_APART)} {
+# Repair setup, then hold, with the tree in. With both corners loaded, a
+# divided clock gets the slow corner's latency up to its divider at the fast
+# corner too, so the hold of paths to and from the registers of the clock
+# named in DTL_HOLD_APART is left to a session with the fast corner alone
+# (top_hold.tcl). The exceptions below serve only this repair.
+if {[info exists ::env(DTL_HOLD_APART)]} {
+  set apart [all_registers -clock $::env(DTL_HOLD_APART)]
   repair_timing_helper -setup
+  set_false_path -hold -to $apart
+  set_false_path -hold -from $apart
+  repair_timing_helper -hold
+  unset_path_exceptions -hold -to $apart
+  unset_path_exceptions -hold -from $apart
 } else {
   repair_timing_helper
 }

@@ -97,13 +97,26 @@ proc arrival_below {pin paths} {
   lmap arrival [pin_arrival $pin] path $paths {expr {$arrival + $path}}
 }
 
-# Arrivals of cfg_clk's registers. With both corners loaded, the fast corner
-# takes the slow latency up to the divider's clock gate, so the fast figure is
-# moved by the difference at the gate's clock pin.
+# Arrivals of cfg_clk's registers. With both corners loaded, OpenSTA gives
+# cfg_clk one latency up to the divider's clock gate for both corners, about
+# 100 ps off at SS. The arrivals are therefore built from core_clk at the
+# gate's clock pin, the gate's own delay, and cfg_clk's spread after it.
 proc cfg_arrival {} {
   lassign [register_mean cfg_clk] slow fast
   lassign [pin_arrival $::gate_clock_pin] gate_slow gate_fast
-  list $slow [expr {$fast - $gate_slow + $gate_fast}]
+  set at_output [::clock_arrival::at_vertex [lindex [$::gate_output_pin vertices] 0] rise]
+  set output_slow [sta::time_sta_ui [dict get $at_output cfg_clk slow]]
+  set output_fast [sta::time_sta_ui [dict get $at_output cfg_clk fast]]
+
+  # Rising delay of the gate, midway between early and late, at each corner
+  utl::redirectStringBegin
+  report_edges -from $::gate_clock_pin -to $::gate_output_pin
+  set edges [utl::redirectStringEnd]
+  if {![regexp {\^ -> \^ ([0-9.]+):([0-9.]+):([0-9.]+):([0-9.]+)} $edges -> slow_early slow_late fast_early fast_late]} {
+    error "No rising delay of the divider's clock gate in: $edges"
+  }
+  list [expr {$gate_slow + ($slow_early + $slow_late) / 2 + $slow - $output_slow}] \
+    [expr {$gate_fast + ($fast_early + $fast_late) / 2 + $fast - $output_fast}]
 }
 
 # Mean register arrival of a partition after its clock pin at one corner, in
@@ -278,6 +291,7 @@ while {[llength [$tree_net getITerms]] == 1 && [$tree_net getFirstOutput] ne "NU
 }
 lassign [box_centre [[$gate_pin getInst] getBBox]] x y
 set ::gate_clock_pin [get_pins [$gate getName]/CLK]
+set ::gate_output_pin [get_pins [$gate getName]/GCLK]
 lappend groups [list cfg [feed_line cfg $root_net [list $gate_pin] $x $y] $x $y cfg_arrival]
 
 # Partitions, each at the target less the mean arrival of its registers

@@ -31,21 +31,24 @@ puts "Lane $lane_width x $lane_height um, decode $decode_width x $decode_height 
 
 # Stop if the partitions no longer fit the die with the planned channels
 set row_width [expr {[llength $lanes] * $lane_width + ([llength $lanes] - 1) * $::env(DTL_LANE_CHANNEL)}]
-set decode_channel [expr {$die_height - $lane_height - $decode_height}]
+set strip $::env(DTL_PORT_STRIP)
+set decode_channel [expr {$die_height - $lane_height - $decode_height - 2 * $strip}]
 if {$row_width > $die_width || abs($decode_channel - $::env(DTL_DECODE_CHANNEL)) > 0.01} {
   error "Partitions do not fit the planned die: lane row $row_width um wide, $decode_channel um between lanes and decode"
 }
 
-# Put the lanes in a row, centred, with their north edges on the die's
+# Put the lanes in a row, centred, with their north edges on the port strip
+# along the die's north edge
 set x [expr {($die_width - $row_width) / 2}]
 foreach lane $lanes {
-  place_macro -macro_name $lane -location [list $x [expr {$die_height - $lane_height}]] -orientation R0
+  place_macro -macro_name $lane -location [list $x [expr {$die_height - $strip - $lane_height}]] -orientation R0
   set x [expr {$x + $lane_width + $::env(DTL_LANE_CHANNEL)}]
 }
 
-# Centre the decode partition under the lanes, on the die's south edge
+# Centre the decode partition under the lanes, on the port strip along the
+# die's south edge
 set decode_x [expr {($die_width - $decode_width) / 2}]
-place_macro -macro_name $decode -location [list $decode_x 0] -orientation R0
+place_macro -macro_name $decode -location [list $decode_x $strip] -orientation R0
 
 # Report where the snapping left them, and check the edges
 foreach name [concat $lanes $decode] {
@@ -54,27 +57,30 @@ foreach name [concat $lanes $decode] {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+set strip_dbu [expr {round($strip * $dbu)}]
 foreach lane $lanes {
-  if {[[[$block findInst $lane] getBBox] yMax] != [$die yMax]} {
-    error "$lane is not on the die's north edge"
+  if {[[[$block findInst $lane] getBBox] yMax] != [$die yMax] - $strip_dbu} {
+    error "$lane is not on the north port strip"
   }
 }
-if {[[[$block findInst $decode] getBBox] yMin] != [$die yMin]} {
-  error "$decode is not on the die's south edge"
+if {[[[$block findInst $decode] getBBox] yMin] != [$die yMin] + $strip_dbu} {
+  error "$decode is not on the south port strip"
 }
 
 # Keep rows only where the top's cells belong: the south-west corner by the
-# ports for its own logic, and the channel under the lanes for the link stages.
-# Rows beside and between the lanes go, and the rows east of the decode
+# ports for its own logic, the channel under the lanes for the link stages,
+# and the port strips for the buffers of the ports on the north and south
+# edges. Rows beside and between the lanes go, and the rows beside the decode
 # partition are cut at its east edge. Blockages would leave taps where the
 # detailed placer then finds no row (DPL-0004).
-set lane_bottom [expr {[$die yMax] - [$lane_master getHeight]}]
+set lane_top [expr {[$die yMax] - $strip_dbu}]
+set lane_bottom [expr {$lane_top - [$lane_master getHeight]}]
 set decode_box [[$block findInst $decode] getBBox]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $lane_bottom} {
+  if {[$box yMin] >= $lane_bottom && [$box yMax] <= $lane_top} {
     odb::dbRow_destroy $row
-  } elseif {[$box yMax] <= [$decode_box yMax]} {
+  } elseif {[$box yMin] >= [$decode_box yMin] && [$box yMax] <= [$decode_box yMax]} {
     set site [$row getSite]
     set sites [expr {([$decode_box xMax] - [$box xMin]) / [$site getWidth]}]
     odb::dbRow_create $block [$row getName] $site [$box xMin] [$box yMin] [$row getOrient] \
@@ -83,10 +89,9 @@ foreach row [$block getRows] {
   }
 }
 
-# Ports wired straight to a partition pin sit beside it on the nearer die
-# edge, on M7 above the partitions' own layers, so the route is a via stack.
-# Their nets are dont_touch, so that neither port buffering nor repair puts a
-# cell on them, which could only be placed far from both ends.
+# Ports that lead to a partition pin sit over it on the nearer die edge, on M7
+# above the partitions' own layers, so that the port buffer and any hold
+# buffers sit in the port strip between them.
 set pin_length 0.2
 set pin_layer [$tech findLayer M7]
 set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
@@ -106,7 +111,6 @@ foreach bterm [$block getBTerms] {
   if {$partition_pin eq ""} {
     error "Port $name reaches no partition pin"
   }
-  [$bterm getNet] setDoNotTouch 1
   set box [$partition_pin getBBox]
   set track [expr {round((([$box xMin] + [$box xMax]) / 2.0 - $track_origin) / $track_step)}]
   set x [expr {($track_origin + $track * $track_step) / double($dbu)}]
@@ -140,7 +144,7 @@ set pin_layer [$tech findLayer M4]
 set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
 lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
 set low 2.0
-set high [expr {$die_height - $lane_height - $::env(DTL_DECODE_CHANNEL)}]
+set high [expr {$die_height - $strip - $lane_height - $::env(DTL_DECODE_CHANNEL)}]
 set pitch [expr {($high - $low) / [llength $west]}]
 set index 0
 foreach name $west {

@@ -15,7 +15,11 @@ estimate_parasitics -placement
 puts [format "Before hold repair: hold WNS %.1f ps, %d endpoints below zero" \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
 
-# Repair hold, then legalize the new buffers
+# Repair hold, then legalize the new buffers. Every other path was repaired
+# with both corners loaded, so this finds the paths to and from the cfg_clk
+# registers. The slow corner is not loaded here, so the repair cannot see
+# their setup, which has most of a cfg_clk period to spare.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
