@@ -54,7 +54,7 @@ signoff:
 	tail -n 5 build/signoff_dtl_lane.log build/signoff_dtl_decode.log; \
 	signoff run signoff/dtl_top.toml -j 8 --out build/signoff/dtl_top || failed="$$failed dtl_top"; \
 	$(MAKE) checks CHECK_STAGE=6_final || failed="$$failed checks"; \
-	$(MAKE) check-flat-timing || failed="$$failed check-flat-timing"; \
+	$(MAKE) test-checks CHECK_STAGE=6_final || failed="$$failed test-checks"; \
 	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
 	echo "PASS: signoff"
 

@@ -1184,6 +1184,26 @@ takes about five minutes, and under seven with the views.
      - ORFS's timing repair after placement, and the report on its result
    * - ``top-sdc``
      - both sign-off modes' constraints on the synthesized netlist
+   * - ``top-cts``
+     - the tree of the top's registers, the clock structure of the hook, setup
+       and hold repair, and hold repair of the cfg_clk paths at the slow and
+       then the fast corner
+   * - ``top-route``
+     - global routing with slew, setup and hold repair, detailed routing, fill
+   * - ``top-final``
+     - final database, extraction, netlist, and the GDS with the partitions'
+       layouts merged in
+   * - ``top-abstracts``
+     - the routed top's LEF and Liberty for each corner, one session a corner
+   * - ``handoff``
+     - GDS, LEF, Liberty for each corner, netlist, SPEF and both modes'
+       constraints of every level, under ``build/handoff/LEVEL``
+
+``make signoff`` in the root runs the whole chain from a clean checkout: both
+partitions to GDS, their views, the top to GDS, the hand-off views, a whole
+sign-off run of each level, and the project's own checks with their failing
+cases, on the routed databases. It takes some hours and runs outside
+CI.
 
 ``LANE_WORK``, ``DECODE_WORK``, ``LANE_STAGE`` and ``DECODE_STAGE`` name
 other partition databases, for example an earlier stage while a partition is

@@ -82,11 +82,12 @@ top-sdc:
 
 # Clock tree with repair, routing with fill, then the final database and a GDS
 # with the partitions' own GDS merged in.
-# The tree's hook repairs setup, and hold is repaired in a session with the
-# fast corner alone (DTL_HOLD_APART in the config)
+# The tree's hook repairs setup, and hold but on the cfg_clk paths, which are
+# repaired in sessions with one corner each (DTL_HOLD_APART in the config)
 top-cts:
 	$(TOP_ORFS) do-4_1_cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=4_1_hold CORNERS=fast
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=4_1_hold_slow CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=4_1_hold_fast CORNERS=fast
 	$(TOP_ORFS) do-4_cts
 
 top-route:

@@ -122,16 +122,16 @@ test-checks:
 	tests/cases/slvt_bad/run.sh $(CHECK_LANE_ODB) $(SLVT_LIMIT) || failed=1; \
 	tests/cases/utilization_bad/run.sh $(CHECK_LANE_ODB) flow/dtl_lane/config.mk "$(UTILIZATION_BAND_LANE)" || failed=1; \
 	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) $(PORT_STRIP) || failed=1; \
+	$(flat_timing_env) tests/cases/flat_timing_bad/run.sh || failed=1; \
 	$(call check_verdict,test-checks)
 
-# Flat timing on a lane whose wires lack one net. It needs the top, so it
-# stays out of test-checks until the top is routed.
+# Flat timing on a lane whose wires lack one net
 test-flat-timing-bad:
 	@$(flat_timing_env) tests/cases/flat_timing_bad/run.sh
 
 checks:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-utilization check-outline; do \
+	for target in check-four-state check-scan-shift check-slvt check-utilization check-outline check-flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks:$$failed"; exit 1; fi; \

@@ -63,6 +63,12 @@ export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
 # DTL_CLOCK_TOLERANCE how far from a target a group may arrive before the
 # hook warns. Timing repair follows in the hook.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+# The link stages stand thinly along the 370 um channel, and with the
+# builder's own clusters one leaf drove registers 200 um apart at 183 ps of
+# clock slew (run top-route-2)
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 16
+export CTS_BUF_DISTANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(DTL_ROOT)/flow/scripts/top_cts_post.tcl
@@ -74,16 +80,18 @@ export DTL_CLOCK_TOLERANCE = 20
 export DTL_CLOCK_INSERTION = 410 490
 export HOLD_SLACK_MARGIN = 15
 
-# Hold of the paths to and from the cfg_clk registers is repaired with the
-# fast corner alone loaded, after the tree (top_hold.tcl), and not at global
-# routing. With both corners loaded, cfg_clk takes the slow latency up to the
+# Hold of the paths to and from the cfg_clk registers is repaired with one
+# corner loaded at a time, slow then fast, after the tree (top_hold.tcl). With both corners loaded, cfg_clk takes the slow latency up to the
 # divider at the fast corner as well, which shows about 300 ps of false hold
 # misses on paths into cfg_clk registers and hides real ones out of them.
 export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Routing: slew and setup repair on global routing in a hook of its own
+# Routing: slew, setup and hold repair on global routing in a hook of its
+# own. The slew margin keeps the long fill links to the four lanes under the
+# 200 ps limit after routing, where the estimate came out 77 ps short.
 export POST_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_post.tcl
+export SLEW_MARGIN = 20
 
 # Routing and GDS, with the routed partitions' layouts merged in. The SRAMs
 # inside them have only empty layouts in this kit.

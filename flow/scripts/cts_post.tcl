@@ -172,8 +172,9 @@ foreach net [expr {$limit eq "" ? {} : [$block getNets]}] {
 # Buffer each output port that a logic cell drives straight, with the cell of
 # the flow's own input buffers. Scan stitching after placement joins a chain's
 # last flop to its scan_out port, where the flop's output net may also feed
-# logic. Nets held dont_touch, the top's wires from a port to a partition pin,
-# are left alone.
+# logic. The port keeps its net, whose name is the port's in the netlist, and
+# the driver and the other loads move to a new net. Nets held dont_touch are
+# left alone.
 set port_buffer ""
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -197,14 +198,16 @@ foreach bterm [$block getBTerms] {
       || ([string match BUF* $driver_master] && [llength [$net getITerms]] == 1)} {
     continue
   }
-  set port_net [odb::dbNet_create $block "output_port_$index"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set driver_net [odb::dbNet_create $block "output_driver_$index"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
   lassign [box_centre [$bterm getBBox]] x y
   set core [$block getCoreArea]
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  add_buffer $port_buffer "output_buffer_$index" $net $port_net $x $y
+  add_buffer $port_buffer "output_buffer_$index" $driver_net $net $x $y
   puts "Buffered output [$bterm getName]"
   incr index
 }

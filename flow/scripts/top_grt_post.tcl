@@ -1,8 +1,9 @@
-# Setup repair on global routing
+# Repair on global routing
 
-# The flow's own repair at this stage also repairs hold with both corners
-# loaded, where cfg_clk's latency is wrong at the fast corner, so the top
-# skips it (SKIP_INCREMENTAL_REPAIR) and repairs slew and setup here.
+# The flow's own repair at this stage repairs hold on every path with both
+# corners loaded, where cfg_clk's latency is wrong at the fast corner, so the
+# top skips it (SKIP_INCREMENTAL_REPAIR) and repairs here, with the hold of the
+# cfg_clk paths left out as after the tree.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
@@ -10,14 +11,21 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+set apart [all_registers -clock $::env(DTL_HOLD_APART)]
+set_false_path -hold -to $apart
+set_false_path -hold -from $apart
+repair_timing_helper -hold
+unset_path_exceptions -hold -to $apart
+unset_path_exceptions -hold -from $apart
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-puts [format "After repair on global routing: setup WNS %.1f ps (slow)" \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+puts [format "After repair on global routing: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast, cfg_clk paths not judged)" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 
 # The flow wrote the guides before this hook
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,9 +1,9 @@
-# Hold repair at the fast corner
+# Hold repair at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
 if {[llength [sta::scenes]] != 1} {
-  error "Hold repair needs the fast corner alone, and [llength [sta::scenes]] are loaded"
+  error "Hold repair needs one corner alone, and [llength [sta::scenes]] are loaded"
 }
 
 # Time with the tree and the budgets at the registers' mean arrival, as after
@@ -12,13 +12,14 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc
 estimate_parasitics -placement
-puts [format "Before hold repair: hold WNS %.1f ps, %d endpoints below zero" \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+puts [format "Before hold repair at the %s corner: hold WNS %.1f ps, %d endpoints below zero" \
+  $::env(CORNERS) [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
 
 # Repair hold, then legalize the new buffers. Every other path was repaired
 # with both corners loaded, so this finds the paths to and from the cfg_clk
-# registers. The slow corner is not loaded here, so the repair cannot see
-# their setup, which has most of a cfg_clk period to spare.
+# registers. Run at the slow corner first, where the repair also sees setup,
+# and at the fast corner then, where it cannot, and where those paths have
+# most of a cfg_clk period to spare.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -hold
 set_placement_padding -global \
@@ -28,6 +29,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-puts [format "After hold repair: hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "After hold repair at the %s corner: hold WNS %.1f ps" $::env(CORNERS) \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
