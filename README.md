@@ -56,11 +56,13 @@ protocol models (`apt-get install rumur`).
 |---|---|
 | `make ci` | the test command: CI's checks (below) |
 | `make place` | synthesis, scan swap, floorplan, grid and placement of both partitions |
-| `make abstracts top-place top-repair` | views of the routed partitions (one session a corner), then the top through placement and repair |
-| `make top-cts top-route top-final` | the top's clock tree, routing and GDS with the stock tree step (fails, run top-cts-1) |
+| `make final` | both partitions to GDS |
+| `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of every level, in `build/handoff` |
+| `make signoff` | every level from its RTL to GDS, the hand-off views, a whole sign-off run of each level and the project's own checks; some hours, outside CI |
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
-| `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, utilization, outline and channels), and each check on its failing case |
+| `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, utilization, outline and channels, flat timing across the hierarchy), and each check on its failing case |
 | `make picture` | the layout picture above |
 | `signoff run signoff/dtl_lane.toml --only bench --out build/signoff/lane.bench` | one sign-off group of one level |
 
