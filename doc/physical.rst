@@ -512,7 +512,8 @@ tree of the top's own registers (``BUFx16f`` SLVT), and
    register tree, the divider's clock gate with the cfg_clk registers behind
    it, and each partition's clock pin.
 2. Each group gets a line of ``BUFx16f`` LVT buffers every 40 um
-   (``DTL_CLOCK_FEED``). A partition's line runs from the root to the channel
+   (``DTL_CLOCK_FEED``), built for every group before any delay stage, so
+   that the root buffer's load is final when the stages are counted. A partition's line runs from the root to the channel
    between the lane row and the decode partition, then along the channel to a
    point under its pin.
 3. Delay stages go ahead of each line's last buffer, so that the group's
@@ -530,12 +531,23 @@ no buffer. The delay stages are ``BUFx2`` in RVT and SLVT, whose FF to SS ratios
 are about 0.5 and 0.7. One trial stage of each gives their steps at both
 corners, and the counts of each solve both targets, repeated from the new end
 until no stage is missing. Lane 3's line is the longest and has no delay
-stage, so its arrival at FF (about 296 ps) sets the fast target. Where the two
+stage, so its arrival at FF (about 300 ps) sets the fast target. Where the two
 targets need a negative count, the slow target decides alone. This happens for
 the cfg_clk group, whose tree behind the clock gate is short, so its registers
-arrive about 45 ps early at FF (estimate).
+arrive about 20 ps early at FF (estimate). With both corners loaded, OpenSTA
+gives cfg_clk one latency up to the gate for both corners, so the hook builds
+the group's arrivals from core_clk at the gate's clock pin, the gate's delay
+(``report_edges``) and cfg_clk's spread after the gate.
 
-The figures below are the hook's estimates from placement (run top-route-1).
+Before the lines are built, the hook splits each clock net of the builder's
+tree whose loads lie more than 40 um apart (``DTL_CLOCK_LEAF_REACH``). The
+link stages stand thinly along the channel, and the builder gave them leaves
+that reached registers 120 um away at 142 ps of clock slew. A split takes the
+loads in order along x, starts a new cluster where a load lies more than the
+reach from the cluster's first, and gives each cluster but the one nearest
+the buffer a copy of it at the cluster's centre, on the same input net.
+
+The figures below are the hook's estimates from placement (run top-route-4).
 
 .. list-table::
    :header-rows: 1
@@ -547,47 +559,54 @@ The figures below are the hook's estimates from placement (run top-route-1).
      - FF (ps)
    * - top registers (``core_clk``)
      - 1
-     - 0, 14
-     - 456.8
-     - 293.7
+     - 0, 13
+     - 447.7
+     - 289.4
    * - cfg_clk registers
      - 2
-     - 0, 26
-     - 445.5
-     - 248.0
+     - 0, 20
+     - 448.6
+     - 272.7
    * - ``u_decode``
-     - 5
-     - 0, 8
-     - 454.7
-     - 289.2
+     - 6
+     - 0, 6
+     - 448.7
+     - 286.5
    * - ``u_lane0``
      - 2
      - 0, 12
-     - 451.3
-     - 293.0
+     - 454.5
+     - 295.3
    * - ``u_lane1``
      - 4
      - 0, 8
-     - 448.8
-     - 294.5
+     - 452.2
+     - 296.9
    * - ``u_lane2``
-     - 6
-     - 1, 3
-     - 455.2
-     - 299.2
+     - 7
+     - 2, 0
+     - 459.9
+     - 299.7
    * - ``u_lane3``
-     - 8
+     - 9
      - 0, 0
-     - 440.2
-     - 295.9
+     - 461.8
+     - 309.5
+
+Flat timing of the routed levels (run top-route-4) puts the mean arrival of
+all 19,636 core_clk registers at 452.4 ps at SS, from 404.3 to 476.9 ps, and
+the 45 cfg_clk registers at 450.8 ps.
 
 With both corners loaded, OpenSTA gives cfg_clk the slow corner's latency up
 to the divider at the fast corner too. The top's flow shows about 300 ps of
 false hold misses into cfg_clk registers there and hides real ones out of
-them. The hook therefore repairs setup only (``DTL_HOLD_APART``), and
-``flow/scripts/top_hold.tcl`` repairs hold in an ORFS session of its own with
-``CORNERS=fast``. The top also skips the repair at global routing
-(``SKIP_INCREMENTAL_REPAIR``), which would load both corners again.
+them. The hook therefore repairs setup, then hold with the paths to and from
+the cfg_clk registers left out by exceptions that serve only that repair
+(``DTL_HOLD_APART``). ``flow/scripts/top_hold.tcl`` then repairs hold in ORFS
+sessions of their own, one with ``CORNERS=slow`` and one with
+``CORNERS=fast``. The top skips the flow's repair at global routing
+(``SKIP_INCREMENTAL_REPAIR``), and ``flow/scripts/top_grt_post.tcl`` repairs
+slew (with a margin of 20%), setup and hold there in the same way.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~

@@ -74,6 +74,52 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - not routed
      - 2,272 top cells
 
+   * - top-route-1
+     - ``dtl_top``
+     - routed, GDS, sign-off without drc
+     - -81.9 (sign-off)
+     - not recorded
+     - -19.0
+     - 0
+     - 0 (router)
+     - first own clock structure
+   * - top-route-2
+     - ``dtl_top``
+     - routed, GDS, sign-off without drc
+     - met
+     - not recorded
+     - -6.2
+     - 0
+     - 0 (router)
+     - port strips, die 369.792 x 246.51 um
+   * - partitions-route-3
+     - ``dtl_lane``, ``dtl_decode``
+     - routed, GDS, sign-off
+     - +38.1, +27.0
+     - 0, 0
+     - +6.8, +9.8
+     - 0
+     - 0, 0 (router); SIGNOFF PASS
+     - 46.0% and 52.3%
+   * - top-route-3
+     - ``dtl_top``
+     - routed, GDS, sign-off (drc stopped)
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - clock slew 142 ps, drop 3.84%
+   * - top-route-4
+     - ``dtl_top``
+     - routed, GDS, whole sign-off (drc open)
+     - +33.4; flat -13.1
+     - 0
+     - +2.4; flat -1.8
+     - 0
+     - 0 (router)
+     - drop 3.84%
+
 Records
 -------
 
@@ -85,3 +131,8 @@ Records
    partitions-route-1
    partitions-route-2
    top-cts-1
+   top-route-1
+   top-route-2
+   partitions-route-3
+   top-route-3
+   top-route-4

@@ -65,10 +65,13 @@ export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 # The link stages stand thinly along the 370 um channel, and with the
 # builder's own clusters one leaf drove registers 200 um apart at 183 ps of
-# clock slew (run top-route-2)
+# clock slew (run top-route-2). Smaller clusters left 120 um (run
+# top-route-3), so the hook splits a leaf whose loads lie further apart than
+# DTL_CLOCK_LEAF_REACH um.
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 16
 export CTS_BUF_DISTANCE = 40
+export DTL_CLOCK_LEAF_REACH = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(DTL_ROOT)/flow/scripts/top_cts_post.tcl

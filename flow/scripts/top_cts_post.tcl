@@ -256,6 +256,79 @@ proc delay_group {name last_buffer x y arrival_command} {
     $slow $fast]
 }
 
+# Split each clock leaf whose loads lie far apart. The tree builder gives the
+# link stages, which stand thinly along the channel, leaves that drove
+# registers up to 120 um away at 142 ps of clock slew (run top-route-3). The
+# loads are taken in order along x, a new cluster starts where one lies more
+# than DTL_CLOCK_LEAF_REACH um from the cluster's first, and each cluster but
+# the nearest gets a copy of the leaf buffer at its centre, on the same input
+# net, so no level is added.
+set reach [ord::microns_to_dbu $::env(DTL_CLOCK_LEAF_REACH)]
+set split_index 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    lappend loads [list $x $y $iterm]
+  }
+  set clusters {}
+  set cluster {}
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load x y
+    if {[llength $cluster] && abs($x - [lindex $cluster 0 0]) + abs($y - [lindex $cluster 0 1]) > $reach} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $load
+  }
+  lappend clusters $cluster
+  if {[llength $clusters] < 2} {
+    continue
+  }
+
+  # Keep the cluster nearest the leaf on it
+  lassign [box_centre [$leaf getBBox]] leaf_x leaf_y
+  set nearest 0
+  set best ""
+  foreach cluster $clusters index [lsearch -all $clusters *] {
+    lassign [lindex $cluster 0] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  set input [[$leaf findITerm A] getNet]
+  foreach cluster $clusters index [lsearch -all $clusters *] {
+    if {$index == $nearest} {
+      continue
+    }
+    set copy_net [add_clock_net "clock_leaf_split_$split_index"]
+    set xs [lmap load $cluster {lindex $load 0}]
+    set ys [lmap load $cluster {lindex $load 1}]
+    foreach load $cluster {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    add_buffer [$leaf getMaster] "clock_leaf_split_buffer_$split_index" $input $copy_net \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr split_index
+  }
+  puts "Split clock leaf [$net getName], [llength $loads] loads, into [llength $clusters] clusters"
+}
+
 # Root buffer inside the core by the core_clk port, driving every group
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]

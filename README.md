@@ -11,39 +11,48 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Placed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_placed.png)
 
-*Placed top (run top-place-1), drawn from the placed top and partition
-databases by `make picture`: SRAMs in brown, standard cells in blue.*
+*Placed top (run top-route-4), drawn from the placed top and partition
+databases by `make picture`: SRAMs in brown, standard cells in blue, with the
+port buffers in the strips along the north and south edges.*
 
-**Status: not signed off.** Both partitions are routed, with GDS, and each
-gives SIGNOFF PASS in a whole sign-off run (run partitions-route-2). The top
-is placed on views of the routed partitions, but the flow's stock clock tree
-step failed on it (run top-cts-1), so the top's clock tree, routing, GDS and
-sign-off, and flat timing across the hierarchy, are the next work. The RTL is
-not frozen yet. The open items are listed in `signoff/pending`.
+**Status: not signed off.** Every level is routed, with GDS (runs
+partitions-route-3 and top-route-4). Both partitions give SIGNOFF PASS in a
+whole sign-off run. The top's whole run passes every group but `ir`, whose
+static drop is 3.84% against the top's 1%, and its `drc` had not finished
+when this revision was recorded. Flat timing across the hierarchy misses
+setup by 13.1 ps and hold by 1.8 ps. The open items and their figures are
+listed in `signoff/pending`.
+
+**RTL freeze.** The RTL and the bench are frozen at commit `d2018c9`. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and is named in its commit.
 
 ## Targets and results
 
-Slack is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates,
-5% derates and the specification's uncertainty in, and an ideal clock. Figures
-of the top rest on placed partition views and are estimates.
+Slack is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
+with scan flops, clock gates, 5% derates, the specification's uncertainty and
+extracted wires, from the levels' whole sign-off runs. The top is timed on
+the partitions' views, and flat timing reads every level's netlist and wires
+together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | routed +37.8 / +27.0 ps (sign-off); top placed on routed views -16.7 ps (ideal clock, estimate), no clock tree yet | partitions-route-2, top-cts-1 |
-| `cfg_clk` setup | 1778 ps | +452 ps (ideal clock) | top-place-1 |
-| Hold at FF | >= 0 | lane +6.2 ps, decode +9.8 ps (sign-off); top open | partitions-route-2 |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +38.1 / +27.0 / +33.4 ps (sign-off); flat -13.1 ps | partitions-route-3, top-route-4 |
+| `cfg_clk` setup | 1778 ps | within the top's +33.4 ps (sign-off) | top-route-4 |
+| Hold, every corner | >= 0 | lane +6.8 ps, decode +9.8 ps, top +2.4 ps at TT (sign-off); flat -1.8 ps at FF | partitions-route-3, top-route-4 |
 | Depth/stencil read latency | at most 5 cycles | 4 cycles | bench `workload` |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay, skew | 600 ps (cfg 700), 100 ps (80 in a partition) | partitions from their clock pins: lane 217.3 ps, skew 37.5 ps; decode 198.8 ps, skew 30.5 ps; across the design open (top tree failed) | partitions-route-2, top-cts-1 |
-| SLVT share | at most 32% of cells | lane 5.5%, decode 5.4%, top 5.4% after repair (`make check-slvt`) | placement runs |
-| Outline | about 3:2 | 353.808 x 235.71 um, 1.50:1 (placed) | top-cts-1 |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 452.4 ps, cfg_clk 450.8 ps from the core_clk port at SS (flat) | top-route-4 |
+| Skew | 100 ps, 80 ps in a partition | 72.6 ps at SS, 69.6 ps at FF across the design (flat); partitions pass sign-off's clocks check | top-route-4 |
+| SLVT share | at most 32% of cells | lane 5.5%, decode 5.4%, top 5.4% after placement repair (`make check-slvt`); not measured on the routed levels | placement runs |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-4 |
 | Utilization on the routed database | lanes 46%, decode 52% | 46.0%, 52.3% | partitions-route-2 |
-| Channels between partitions | at most 10 um | 2.16 um between lanes, 8.64 um under them | top-place-1 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | set in the flow and checked by the floorplan check | |
-| Static IR drop | 1% at each partition, 1% at the top | estimates without activity: lane 0.48%, decode 0.24%, top 0.48% | placement runs |
-| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) | placement runs |
-| DRC, LVS | clean | partitions pass sign-off's drc (36 windows each) and lvs; top not routed | partitions-route-2 |
+| Channels between partitions | at most 10 um | 2.16 um between lanes, 8.64 um under them | top-route-4 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-3, top-route-4 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 3.84% (VDD), open | partitions-route-2, top-route-4 |
+| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair | placement runs |
+| DRC, LVS | clean | partitions pass sign-off's drc and lvs; top passes lvs, drc not finished | partitions-route-3, top-route-4 |
 
 ## Using the repository
 
