@@ -75,7 +75,10 @@ First review
      - high
      - One arrival target for every register leaf, about 450 ps within 40 ps,
        and port registers within 30 ps of their mean.
-     - flat timing run, not yet
+     - flat timing across the hierarchy (``make check-flat-timing``, run
+       top-route-4): every register at 452 ps mean from the port at SS, skew
+       73 ps; its setup and hold misses are open; each level's sign-off
+       clocks check passes
    * - R8
      - At 5 or 7 pixels a lane the throughput limit has no spare cycle and
        pixel pairs split.
@@ -89,7 +92,8 @@ First review
        after scan, repair and hold buffers.
      - medium
      - Cores are sized from the placed trial with that growth in.
-     - first placement of each partition (run records)
+     - first placement of each partition, and the routed trial that resized
+       the lane (runs partitions-route-1 and -2): 46.0% and 52.3% routed
    * - R10
      - A 700 ps stage budget ignored skew and clock derates.
      - medium

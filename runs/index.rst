@@ -112,12 +112,12 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - clock slew 142 ps, drop 3.84%
    * - top-route-4
      - ``dtl_top``
-     - routed, GDS, whole sign-off (drc open)
+     - routed, GDS, whole sign-off (fails ir, drc)
      - +33.4; flat -13.1
      - 0
      - +2.4; flat -1.8
      - 0
-     - 0 (router)
+     - 0 (router); 1,001 M6.W.2 (sign-off)
      - drop 3.84%
 
 Records

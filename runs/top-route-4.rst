@@ -23,9 +23,19 @@ Detailed routing ended with 0 violations. In the whole sign-off run
         fail drop/VDD: 3.8393 % (at most 1), 26.9 mV at u_lane2 (227.616, 170.775)
 
 Setup is +33.4 ps at SS and hold +11.4, +2.4 and +3.6 ps at SS, TT and FF.
-The drc group had not finished when this record was written, so the run gave
-no verdict. The drop is that of run top-route-3, since the grid did not
-change.
+The drop is that of run top-route-3, since the grid did not change. The drc
+group took 20 minutes and failed on one rule::
+
+    FAIL  drc          3 of 4 items passed, 1231 s
+        fail rule/M6.W.2: 1001 of 'Max. vertical width of M6 : 640nm' at (46.09, 70.44) in dtl_top, ... and 998 more; stock blocks have none
+        note: the deck ran on 185 of the die's 925 windows; --seed draws others
+    SIGNOFF FAIL dtl_top (not signed off): 27 passed; failed: ir, drc
+
+The markers lie on the via stacks that join the grid's M5 straps, and the
+partitions' M5 pins, to the 1.6 um M8 straps. pdngen sizes the M6 pad of
+each stack to the crossing, 1.6 um tall. Both misses ask for a new top grid
+with M6 and M7 layers of its own, which was not tried in this run. The run
+wrote the top's figures to ``runs/signoff.csv``.
 
 Flat timing of the routed levels (``make check-flat-timing``)::
 
@@ -42,3 +52,7 @@ registers. The hold miss runs from the decode partition's
 ``u_fill.plane_valid_register`` to the top's ``u_link.lane_fill_plane_valid``,
 1.8 ps short at FF, where the top's sign-off on the partition's view passes.
 Both are open, with the top's drop and drc, in ``signoff/pending``.
+
+``make handoff`` then wrote the GDS, LEF, Liberty for each corner (one
+session a corner), netlist, SPEF and constraints of every level into
+``build/handoff``.

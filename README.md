@@ -17,9 +17,10 @@ port buffers in the strips along the north and south edges.*
 
 **Status: not signed off.** Every level is routed, with GDS (runs
 partitions-route-3 and top-route-4). Both partitions give SIGNOFF PASS in a
-whole sign-off run. The top's whole run passes every group but `ir`, whose
-static drop is 3.84% against the top's 1%, and its `drc` had not finished
-when this revision was recorded. Flat timing across the hierarchy misses
+whole sign-off run. The top's whole run passes 27 groups and fails two, both
+in its power grid: `ir`, with a static drop of 3.84% against the top's 1%,
+and `drc`, where the grid's via stacks from M5 to M8 leave M6 shapes taller
+than the 0.64 um that the deck allows. Flat timing across the hierarchy misses
 setup by 13.1 ps and hold by 1.8 ps. The open items and their figures are
 listed in `signoff/pending`.
 
@@ -52,7 +53,7 @@ together.
 | Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-3, top-route-4 |
 | Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 3.84% (VDD), open | partitions-route-2, top-route-4 |
 | Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair | placement runs |
-| DRC, LVS | clean | partitions pass sign-off's drc and lvs; top passes lvs, drc not finished | partitions-route-3, top-route-4 |
+| DRC, LVS | clean | partitions pass sign-off's drc and lvs; top passes lvs and fails drc on M6.W.2 in its grid (1,001 markers) | partitions-route-3, top-route-4 |
 
 ## Using the repository
 
