@@ -1,35 +1,58 @@
 # Top power grid
 
-# Supply connections
+# Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5 straps for the top's own cells, M8 and M9 straps over the whole
-# die; the M9 straps are the supply pins
+# Core grid: rails and M5 straps for the top's own rows, M6 and M7 straps that
+# step up to M8 one layer at a time, M8 and M9 over the whole die. The M9
+# straps are the supply pins. A direct M5-to-M8 stack leaves M6 pads as tall
+# as the M8 strap, above the 0.64 um that M6 allows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.0 -snap_to_grid
 
-# An M8 strap of each net every 5.4 um keeps the drop along the partitions' M5
-# pins, which are only 0.12 um wide, under 0.3% of the supply. This offset puts
-# one pair over the rows of the channel between the lanes and the decode
-# partition, whose M5 straps are only 4 um long.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.4 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
+# Align M8 to the lanes' centre row, with the ground strap just below it and
+# the power strap just above. The drop analysis feeds a hardened block's
+# current into the middle of each of its supply pins, so that row carries a
+# lane's whole current up to M8.
+set block [ord::get_db_block]
+set lane_box [[$block findInst u_lane0] getBBox]
+set lane_centre [expr {([$lane_box yMin] + [$lane_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.4 \
+  -offset [expr {fmod($lane_centre - 1.32, 5.4)}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
-# Vias above M6 need a wider cut pitch than pdngen's default arrays, which
-# break the V6 and V7 spacing rules of the sign-off deck
+# Connect neighbouring layers only. The via pitches keep the sign-off deck's
+# cut spacing, and the V5 arrays take two columns in a 0.12 um M5 strap.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.06 0.07}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partition supply pins on M5 meet the M8 straps above them through via stacks.
-# The halo is half the rows' keep-out, so that the top's M5 straps reach the
-# outer rails of the rows beside a partition.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dtl_lane dtl_decode} \
-  -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.114 0.114}
+# Partition grids: M6 straps across each partition's M5 supply pins and M7
+# straps beside each pin pair, up to the core grid's M8. The partition's
+# centre row falls in the gap between a ground and a power M6 strap, so that
+# both nets meet their pins within 0.1 um of it. The lanes take an M6 pair
+# every 1.28 um. The decode partition draws under half a lane's current and
+# keeps every other pair free for the top's signals.
+foreach {cell pitch} {dtl_lane 1.28 dtl_decode 2.56} {
+  set master [[ord::get_db] findMaster $cell]
+  set centre [expr {[$master getHeight] / 2.0 / [$block getDbUnitsPerMicron]}]
+  define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell \
+    -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid $cell -layer M6 -width 0.544 -spacing 0.096 -pitch $pitch \
+    -offset [expr {fmod($centre - 0.32, $pitch)}] -snap_to_grid -starts_with GROUND
+  add_pdn_stripe -grid $cell -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 \
+    -offset 0.78 -snap_to_grid -starts_with GROUND
+  add_pdn_connect -grid $cell -layers {M5 M6} -cut_pitch {0.06 0.07}
+  add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $cell -layers {M7 M8} -cut_pitch {0.078 0.078}
+}
