@@ -13,8 +13,10 @@ FLOW_CORES := 4
 # and from the scan swap.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Run ORFS targets for a level: $(call flow_orfs,LEVEL,TARGETS)
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run ORFS targets for a level: $(call flow_orfs,LEVEL,TARGETS). ORFS runs
+# its steps one at a time, because under make -j it stops on a fresh build
+# (no rule for 2_1_floorplan.sdc, which only the floorplan step writes).
+flow_orfs = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
 

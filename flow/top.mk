@@ -8,7 +8,7 @@ TOP_CONFIG := $(TOP_ROOT)/flow/dtl_top/config.mk
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4 (no scan twin) is added here
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+TOP_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Routed partitions that the views are written from

@@ -81,10 +81,7 @@ export DTL_CLOCK_FEED = BUFx16f_ASAP7_75t_L 40
 export DTL_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
 export DTL_CLOCK_TOLERANCE = 20
 export DTL_CLOCK_INSERTION = 410 490
-# Flat timing of run top-route-4 gave a partition link's hold 4 ps less than
-# the partition views do (decode to top at the fast corner), so the top
-# repairs hold to 25 ps.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
 
 # Hold of the paths to and from the cfg_clk registers is repaired with one
 # corner loaded at a time, slow then fast, after the tree (top_hold.tcl). With both corners loaded, cfg_clk takes the slow latency up to the
