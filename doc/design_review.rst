@@ -85,8 +85,8 @@ First review
      - medium
      - ``LANE_PIXELS`` takes 4 or 8. Six is not supported either, because a
        group of six pixels splits a quad.
-     - bench run ``workload`` at the chosen value; the bench cannot override
-       parameters, so 4 is elaborated and synthesized but not simulated
+     - bench run ``workload`` at the chosen value of 8, and every bench test
+       at 4 and 8 with ``make bench-lane-pixels``, which CI runs
    * - R9
      - Cores sized at synthesis end 7 to 13 points over their utilization
        after scan, repair and hold buffers.

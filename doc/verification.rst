@@ -187,9 +187,12 @@ undefined. They stay as survivors, since no test can reach them:
 What is not verified
 --------------------
 
-* The bench cannot override parameters, so it runs only at the chosen
-  ``LANE_PIXELS`` of 8. The value 4 is elaborated and synthesized, but not
-  simulated by this bench.
+* Sign-off's bench cannot override the package constant, so it runs only at
+  the chosen ``LANE_PIXELS`` of 8. ``make bench-lane-pixels`` builds the same
+  bench with Verilator on a copy of the package set to 4, and again at 8, and
+  runs every test. At 4 all twelve pass, and ``plane_tile_cycles`` is 64.0
+  against the limit of 65. ``make test-bench-lane-pixels-bad`` shows it
+  failing on a lane that never writes one bank at 4 pixels.
 * No run drives two tiles to complete in one cycle, since the lanes finish
   tiles in order and the bench cannot force it from the ports.
 * TILES is not run to its 16-bit wrap.

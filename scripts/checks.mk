@@ -65,7 +65,7 @@ check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
 .PHONY: checks test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
-  check-flat-timing test-flat-timing-bad
+  check-flat-timing test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
 
 # Run every part of a target, and fail at the end if any part failed
 check-four-state:
@@ -114,6 +114,19 @@ check-flat-timing:
 	@$(call check_run,flat timing across the hierarchy,2400,flat_timing/check.log, \
 	  $(flat_timing_env) FLAT_BUILD=$(CHECK_BUILD)/flat_timing/run scripts/flat_timing.sh)
 
+# Values of LANE_PIXELS for the top-level bench. The lane rejects 6 at
+# elaboration, since a group of six pixels would split a quad ("Perpignan-DTL
+# specification", Structure).
+BENCH_LANE_PIXELS := 4 8
+
+bench-lane-pixels:
+	@failed=0; \
+	for value in $(BENCH_LANE_PIXELS); do \
+	  $(call check_run,top-level bench at LANE_PIXELS $$value,900,bench_lane_pixels/lane_pixels_$$value.log, \
+	    scripts/bench_lane_pixels.sh $$value) || failed=1; \
+	done; \
+	$(call check_verdict,bench-lane-pixels)
+
 # Run each check on its bad case, which it must reject for the planted fault
 test-checks:
 	@failed=0; \
@@ -123,11 +136,16 @@ test-checks:
 	tests/cases/utilization_bad/run.sh $(CHECK_LANE_ODB) flow/dtl_lane/config.mk "$(UTILIZATION_BAND_LANE)" || failed=1; \
 	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) $(PORT_STRIP) || failed=1; \
 	$(flat_timing_env) tests/cases/flat_timing_bad/run.sh || failed=1; \
+	tests/cases/bench_lane_pixels_bad/run.sh || failed=1; \
 	$(call check_verdict,test-checks)
 
 # Flat timing on a lane whose wires lack one net
 test-flat-timing-bad:
 	@$(flat_timing_env) tests/cases/flat_timing_bad/run.sh
+
+# Top-level bench at four pixels a lane with one bank never written
+test-bench-lane-pixels-bad:
+	@tests/cases/bench_lane_pixels_bad/run.sh
 
 checks:
 	@failed=""; \

@@ -68,6 +68,9 @@ run early_dtl_decode signoff run signoff/dtl_decode.toml -j 4 --out build/signof
 run early_dtl_top signoff run signoff/dtl_top.toml -j 4 --out build/signoff/dtl_top.early \
   --early build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v
 
+# Run the top-level bench at four pixels a lane as well
+run bench_lane_pixels make bench-lane-pixels
+
 # Collect the benches and mutants
 for level in dtl_lane dtl_decode dtl_top; do
   if wait ${bench_pid[$level]}; then
