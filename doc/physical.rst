@@ -308,7 +308,7 @@ given to ``set_input_delay -max`` and ``set_output_delay -max``. Every
      - 340
      - both
    * - ``axi_*`` (decode)
-     - 500
+     - 540
      - 500
      - both
    * - ``fill_*``, ``done_*``, ``cmd_*``, ``rst``, ``lane_id``
@@ -326,7 +326,14 @@ given to ``set_input_delay -max`` and ``set_output_delay -max``. Every
 
 The top gives its depth/stencil ports 320 ps and its AXI4 read ports 480 ps
 outside the die. A top port is wired straight to the partition pin, and 20 ps
-is allowed for that wire, so the partition sees 340 ps and 500 ps.
+is allowed for that wire, so the partition sees 340 ps and 500 ps. The
+decode partition's AXI4 inputs take 40 ps more. Flat timing across the
+hierarchy counts every input budget from the register nearest the design's
+mean clock arrival, which lies in a lane, and that register's clock path
+shares only the root buffer with the decode partition's. The 5% derates on
+the two clock paths then cost about 40 ps that the partition's own sign-off,
+with a reference register on its own tree, does not see (``axi_arready`` to
+``u_read.axi_araddr`` missed by 17.8 ps in run top-route-5).
 
 A partition link (fill, plane, done and command links, the reset and the lane
 number) is registered in the partition at both ends and passes one register
@@ -993,9 +1000,10 @@ clock, resets and phase, scan.
 Power grid
 ~~~~~~~~~~
 
-``flow/scripts/top_pdn.tcl`` builds the grid. The M9 straps are the supply
-pins, and the partitions' M5 supply pins are joined to the M8 straps above
-them by via stacks in a macro grid.
+``flow/scripts/top_pdn.tcl`` builds the grid. The core grid covers the die and
+steps from the top's rows up to M9 one layer at a time. Over each partition a
+macro grid of M6 and M7 straps joins the partition's M5 supply pins to the
+core grid's M8. The M9 straps are the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -1009,33 +1017,57 @@ them by via stacks in a macro grid.
    * - M5
      - straps over the top's rows
      - 0.12, 0.072, 10.8
+   * - M6, M7
+     - straps over the top's rows
+     - 0.544, 0.096, 10.8
+   * - M6
+     - over each lane, a ground and a power strap every 1.28 um (decode:
+       every 2.56 um), the partition's centre row in the gap of one pair
+     - 0.544, 0.096, 1.28 (2.56)
+   * - M7
+     - over each partition, a ground and a power strap beside each pair of
+       supply pins, and one more pair between them
+     - 0.544, 0.096, 2.7
    * - M8
-     - straps over the whole die, first at 3.0 um
+     - over the whole die, a pair straddling the lanes' centre row
      - 1.6, 1.04, 5.4
    * - M9
-     - straps over the whole die, supply pins
-     - 1.6, 2.0, 21.6
+     - over the whole die, supply pins
+     - 1.6, 1.1, 5.4
 
-Vias above M6 are given a cut pitch of 0.114 um, because pdngen's default
-arrays break the V6 and V7 spacing rules of the sign-off deck. The M8 offset
-puts one strap of each net over the channel rows, whose M5 straps are only
-4 um long. The macro grid's halo (1.08 um) is half the row halo, so that the
-top's M5 straps still reach the outermost rails next to a partition. The
-platform gives M8 and M9 no resistance, which stops the drop analysis
-(PSM-0021), so ``flow/scripts/top_setrc.tcl`` adds 8.4e-3 and 8.9e-3 kohm/um
-to the platform's values. ORFS reads it as ``LAYER_PARASITICS_FILE`` in every
-step.
+Each connection joins neighbouring layers only. A stack from M5 straight to
+M8 leaves M6 pads as tall as the M8 strap, and M6 may be at most 0.64 um wide
+across its direction (rule M6.W.2, 1,001 markers in run top-route-4). M6 and M7
+straps are 0.544 um wide, the widest that their width tables allow, and are
+snapped to their tracks, so that the 0.096 um gap of a pair is exact. The cut
+pitches are 0.06 by 0.07 um for V5 (two columns in a 0.12 um pin), 0.078 um
+for V6 and V7 and 0.114 um for V8, which keep the deck's cut spacing.
 
-The report estimates the static drop at the slow corner, with each partition
-drawing the power of its own view at default activity (58 mW a lane and
-19 mW for the decode partition, 250 mW in all). PSM puts a block's whole
-current on one row of nodes across the block's middle, and the partitions'
-M5 pins are only 0.12 um wide, so PSM as it is reads 2.8% (VDD) and 5.2% (VSS),
-almost all of it along those pins. The report therefore splits the drop. With
-M5 ideal, PSM gives the drop of the top's grid down to the partition pins.
-The drop along each pin is added for its share of the current spread evenly
-over its length, between the top's via stacks (L²/8 between two stacks, L²/2
-beyond the last). The sum is the figure held to the 1.0% limit of the top.
+The drop analysis of sign-off feeds a hardened block's current into the middle
+of each of its supply pins, so each lane's whole current (75 mA on each net)
+enters the top's grid within a few um of the lane's centre row. The M6 pair
+around that row and the M8 pair above it carry it, and the M5 pin between the
+centre and the nearest V5 array is the largest single resistance (0.6% of the
+supply with every layer above M6 ideal). The uniform M6 straps still tap each
+pin every 1.28 um along its length, as the lane's own grid needs. Over the
+decode partition, which draws 24 mW, every other M6 pair is left free for the
+top's signals.
+
+With this grid replayed on the routed top of run top-route-4, with sign-off's
+resistances and the partitions' power from their own sign-off runs, the drop
+came out at 0.82% on both nets, against 3.84% (VDD) with the old grid. The
+routed figure is in run top-route-5.
+
+The macro grid's halo (1.08 um) is half the row halo, so that the top's M5
+straps still reach the outermost rails next to a partition. The platform gives
+M8 and M9 no resistance, which stops the flow's drop analysis (PSM-0021), so
+``flow/scripts/top_setrc.tcl`` adds 8.4e-3 and 8.9e-3 kohm/um to the
+platform's values. ORFS reads it as ``LAYER_PARASITICS_FILE`` in every step.
+
+The placement report estimates the static drop at the slow corner, with each
+partition drawing the power of its own view at default activity. It runs PSM
+as it is, and once more with M5 ideal to separate the top's grid from the
+partition pins. Sign-off's figure is the one held to the 1.0% limit.
 
 Timing constraints
 ~~~~~~~~~~~~~~~~~~

@@ -119,6 +119,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (router); 1,001 M6.W.2 (sign-off)
      - drop 3.84%
+   * - top-route-5
+     - ``dtl_top``
+     - new grid, routed, GDS, whole sign-off (fails electrical)
+     - +28.6; flat -17.8
+     - 0
+     - +1.5; flat +1.5
+     - 0
+     - 0 (router); 0 (sign-off)
+     - drop 0.82%; one scan net's slew 291 ps
 
 Records
 -------
@@ -136,3 +145,4 @@ Records
    partitions-route-3
    top-route-3
    top-route-4
+   top-route-5

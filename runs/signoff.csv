@@ -32,17 +32,17 @@ dtl_lane,wire_length_um,149512
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
-dtl_top,cell_area_um2,568.985
+dtl_top,cell_area_um2,560.455
 dtl_top,core_area_um2,91157.4
 dtl_top,die_area_um2,91157.4
 dtl_top,excepted_endpoints,8
 dtl_top,exceptions,5
-dtl_top,hold_slack_ns,0.002354
+dtl_top,hold_slack_ns,0.001433
 dtl_top,max_delays_ns,10.889
 dtl_top,period_ns,0.889
 dtl_top,plane_tile_pixel_cycles,256
-dtl_top,power_mw,236.459
-dtl_top,setup_slack_ns,0.033387
+dtl_top,power_mw,236.439
+dtl_top,setup_slack_ns,0.028629
 dtl_top,synth_cells,1534
 dtl_top,timed_endpoints,5806
-dtl_top,wire_length_um,71332.5
+dtl_top,wire_length_um,70837.8
