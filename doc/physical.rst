@@ -308,7 +308,7 @@ given to ``set_input_delay -max`` and ``set_output_delay -max``. Every
      - 340
      - both
    * - ``axi_*`` (decode)
-     - 540
+     - 500
      - 500
      - both
    * - ``fill_*``, ``done_*``, ``cmd_*``, ``rst``, ``lane_id``
@@ -326,14 +326,7 @@ given to ``set_input_delay -max`` and ``set_output_delay -max``. Every
 
 The top gives its depth/stencil ports 320 ps and its AXI4 read ports 480 ps
 outside the die. A top port is wired straight to the partition pin, and 20 ps
-is allowed for that wire, so the partition sees 340 ps and 500 ps. The
-decode partition's AXI4 inputs take 40 ps more. Flat timing across the
-hierarchy counts every input budget from the register nearest the design's
-mean clock arrival, which lies in a lane, and that register's clock path
-shares only the root buffer with the decode partition's. The 5% derates on
-the two clock paths then cost about 40 ps that the partition's own sign-off,
-with a reference register on its own tree, does not see (``axi_arready`` to
-``u_read.axi_araddr`` missed by 17.8 ps in run top-route-5).
+is allowed for that wire, so the partition sees 340 ps and 500 ps.
 
 A partition link (fill, plane, done and command links, the reset and the lane
 number) is registered in the partition at both ends and passes one register
@@ -1385,16 +1378,16 @@ cell to add, so the lanes' own hold repair at their input pins must cover it.
 Open items
 ~~~~~~~~~~
 
-* The partitions are placed, not routed, and have no clock tree. Their
-  views come from ideal clocks, and the top has no clock tree either, so no
-  figure here includes insertion delay, skew or routed wires.
-* The top's clock tree will see each partition's clock pin as the whole
-  unbuffered clock net until the partitions are built through ``4_cts``.
-* The depth/stencil and AXI4 ports have no buffer of the top's own. Sign-off's
-  electrical check asks for a buffer at each port that switches, and whether
-  the partitions' input and output buffers satisfy it is not yet known.
-* The vias of the M8 and M9 grid follow the cut pitches above but have not been
-  checked against the deck, since no GDS exists yet.
-* The drop along the partition pins is an estimate for evenly spread current,
-  and PSM as it is reads 2.8% and 5.2%. Sign-off's drop analysis of the top
-  may model the partitions' current like PSM.
+* One scan net of the top, from ``place2718`` to lane 3's ``scan_in[0]``,
+  reaches 291 ps of slew against 200 ps (run top-route-5). The router took
+  138 um of it on M2 in the channel, where global routing had planned upper
+  layers.
+* Flat timing misses setup by 17.8 ps on the decode partition's AXI4 inputs,
+  for the clock derates between a reference register in a lane and the
+  decode partition's registers (run top-route-5).
+* Run top-route-6 fixed both with a wider AXI4 input budget and repeaters on
+  every net over 120 um, but the rebuilt top then missed hold by 3.4 ps on 67
+  depth/stencil inputs and the clock slew limit at TT. These last few ps call
+  for a repair stage on the routed database, which the flow does not have yet.
+* Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.
+

@@ -128,6 +128,24 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (router); 0 (sign-off)
      - drop 0.82%; one scan net's slew 291 ps
+   * - make-signoff-1
+     - every level, from a fresh clone
+     - RTL to GDS, whole sign-off, project checks
+     - +38.1, +27.0, +28.6; flat -17.8
+     - 0
+     - +6.8, +9.8, +1.5
+     - 0
+     - 0 (router); 0 (sign-off)
+     - same figures as partitions-route-3 and top-route-5; 105 minutes
+   * - top-route-6
+     - ``dtl_decode``, ``dtl_top``
+     - routed, GDS, sign-off (drc stopped); set aside
+     - +15.7 (decode); flat -5.0
+     - 0
+     - -3.4 (top, FF); flat -3.1
+     - 0
+     - 0 (router)
+     - 67 hold misses, one slew, clock slew 72 ps
 
 Records
 -------
@@ -146,3 +164,5 @@ Records
    top-route-3
    top-route-4
    top-route-5
+   make-signoff-1
+   top-route-6

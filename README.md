@@ -16,13 +16,14 @@ databases by `make picture`: SRAMs in brown, standard cells in blue, with the
 port buffers in the strips along the north and south edges.*
 
 **Status: not signed off.** Every level is routed, with GDS (runs
-partitions-route-3 and top-route-4). Both partitions give SIGNOFF PASS in a
-whole sign-off run. The top's whole run passes 27 groups and fails two, both
-in its power grid: `ir`, with a static drop of 3.84% against the top's 1%,
-and `drc`, where the grid's via stacks from M5 to M8 leave M6 shapes taller
-than the 0.64 um that the deck allows. Flat timing across the hierarchy misses
-setup by 13.1 ps and hold by 1.8 ps. The open items and their figures are
-listed in `signoff/pending`.
+partitions-route-3 and top-route-5). Both partitions give SIGNOFF PASS in a
+whole sign-off run. The top's whole run passes 28 groups, its new power grid
+included (static drop 0.82%, no drc marker outside the stock rules), and
+fails `electrical` on one pin: a scan net to lane 3 reaches 291 ps of slew
+against 200 ps. Flat timing across the hierarchy misses setup by 17.8 ps on
+the decode partition's AXI4 inputs and meets hold. `make signoff` has run end
+to end from a fresh clone (run make-signoff-1, 105 minutes) with the same
+figures. The open items and their figures are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL and the bench are frozen at commit `d2018c9`. A later
 RTL change needs a reason from a report, a review finding or a failing test,
@@ -38,22 +39,23 @@ together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +38.1 / +27.0 / +33.4 ps (sign-off); flat -13.1 ps | partitions-route-3, top-route-4 |
-| `cfg_clk` setup | 1778 ps | within the top's +33.4 ps (sign-off) | top-route-4 |
-| Hold, every corner | >= 0 | lane +6.8 ps, decode +9.8 ps, top +2.4 ps at TT (sign-off); flat -1.8 ps at FF | partitions-route-3, top-route-4 |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +38.1 / +27.0 / +28.6 ps (sign-off); flat -17.8 ps | partitions-route-3, top-route-5 |
+| `cfg_clk` setup | 1778 ps | within the top's +28.6 ps (sign-off) | top-route-5 |
+| Hold, every corner | >= 0 | lane +6.8 ps, decode +9.8 ps, top +1.4 ps at FF (sign-off); flat +1.5 ps at SS | partitions-route-3, top-route-5 |
 | Depth/stencil read latency | at most 5 cycles | 4 cycles | bench `workload` |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 452.4 ps, cfg_clk 450.8 ps from the core_clk port at SS (flat) | top-route-4 |
-| Skew | 100 ps, 80 ps in a partition | 72.6 ps at SS, 69.6 ps at FF across the design (flat); partitions pass sign-off's clocks check | top-route-4 |
-| SLVT share | at most 32% of cells | lane 5.5%, decode 5.4%, top 5.4% after placement repair (`make check-slvt`); not measured on the routed levels | placement runs |
-| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-4 |
-| Utilization on the routed database | lanes 46%, decode 52% | 46.0%, 52.3% | partitions-route-2 |
-| Channels between partitions | at most 10 um | 2.16 um between lanes, 8.64 um under them | top-route-4 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-3, top-route-4 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 3.84% (VDD), open | partitions-route-2, top-route-4 |
-| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair | placement runs |
-| DRC, LVS | clean | partitions pass sign-off's drc and lvs; top passes lvs and fails drc on M6.W.2 in its grid (1,001 markers) | partitions-route-3, top-route-4 |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 454.9 ps, cfg_clk 453.8 ps from the core_clk port at SS (flat) | top-route-5 |
+| Skew | 100 ps, 80 ps in a partition | 80.6 ps at SS, 78.5 ps at FF across the design (flat); every level passes sign-off's clocks check | top-route-5 |
+| SLVT share | at most 32% of cells | lane 6.5%, decode 4.6%, top 8.1% on the routed levels (`make check-slvt`) | make-signoff-1 |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-5 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.0%, 52.3% (`make check-utilization`) | make-signoff-1 |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-1 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-3, top-route-5 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 0.82% on VDD and VSS | partitions-route-2, top-route-5 |
+| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 134,826 on the routed levels (4 x 28,526 + 15,808 + 4,914, as `make check-slvt` counts them) | placement runs, make-signoff-1 |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-3, top-route-5 |
+| Slew, capacitance, fanout | the limits of the kit and constraints | partitions pass; top: one pin over, `u_lane3/scan_in[0]` at 291 ps against 200 ps, open | partitions-route-3, top-route-5 |
 
 ## Using the repository
 
@@ -73,6 +75,7 @@ protocol models (`apt-get install rumur`).
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
 | `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, utilization, outline and channels, flat timing across the hierarchy), and each check on its failing case |
+| `make bench-lane-pixels` | the top-level bench at LANE_PIXELS 4 and 8, from a copy of the package |
 | `make picture` | the layout picture above |
 | `signoff run signoff/dtl_lane.toml --only bench --out build/signoff/lane.bench` | one sign-off group of one level |
 
