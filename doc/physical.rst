@@ -1046,6 +1046,11 @@ pin every 1.28 um along its length, as the lane's own grid needs. Over the
 decode partition, which draws 24 mW, every other M6 pair is left free for the
 top's signals.
 
+Sign-off adds the specification's 3 mW for each 128x64 bank to the 6.2 mW
+that the bank's Liberty view already gives it, so a lane draws 52.5 mW in the
+analysis, of which 36.7 mW are its banks. The drop figures are therefore
+estimates, and pessimistic against the specification's 3 mW a bank.
+
 With this grid replayed on the routed top of run top-route-4, with sign-off's
 resistances and the partitions' power from their own sign-off runs, the drop
 came out at 0.82% on both nets, against 3.84% (VDD) with the old grid. The
@@ -1388,6 +1393,8 @@ Open items
 * Run top-route-6 fixed both with a wider AXI4 input budget and repeaters on
   every net over 120 um, but the rebuilt top then missed hold by 3.4 ps on 67
   depth/stencil inputs and the clock slew limit at TT. These last few ps call
-  for a repair stage on the routed database, which the flow does not have yet.
+  for a repair stage on the routed database. A first one, as a hook after
+  detailed routing, buffered the scan net, but the detailed router then broke
+  409 other nets and crashed (run top-route-6).
 * Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.
 

@@ -51,7 +51,20 @@ worst flat setup to the tile scheduler inputs of the top's own logic, whose
 budget is the locked 400 ps. The depth/stencil input hold of the lanes, 1.4 ps
 in run top-route-5, and the fill link's flat hold both sit within a few ps
 of zero after routing, whatever the repair on global routing reached with its
-15 ps margin. These last violations need a repair on the routed database, a
-scripted ECO stage with the extracted wires of every corner, which has not
-been written yet. The flow went back to the settings of run top-route-5, the
+15 ps margin. These last violations need a repair on the routed database.
+
+A repair after detailed routing was tried on this run's routed database, as
+a hook of the routing step: extract the wires, buffer the nets over the slew
+limit with ``repair_design``, legalize, drop the wires of every net on a new
+or moved cell, and route again. The repair found and buffered the one slew
+miss::
+
+    Routed top before repair: 1 pins over the slew limit
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    Repair on the routed top: 2 nets to route again
+
+but ``detailed_route`` on the loaded, routed database routed every net
+again, reported 409 broken nets it had not been asked to touch
+(``checkConnectivity break, net _0004_`` and so on) and stopped with a
+segmentation fault after five minutes. The hook was not kept. The flow went back to the settings of run top-route-5, the
 best routed top, and its results were rebuilt from them.

@@ -52,7 +52,7 @@ together.
 | Utilization on the routed database | lanes 46%, decode 52% | 46.0%, 52.3% (`make check-utilization`) | make-signoff-1 |
 | Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-1 |
 | Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-3, top-route-5 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 0.82% on VDD and VSS | partitions-route-2, top-route-5 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 0.82% on VDD and VSS (estimates: each bank counts its Liberty power plus 3 mW) | partitions-route-2, top-route-5 |
 | Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 134,826 on the routed levels (4 x 28,526 + 15,808 + 4,914, as `make check-slvt` counts them) | placement runs, make-signoff-1 |
 | DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-3, top-route-5 |
 | Slew, capacitance, fanout | the limits of the kit and constraints | partitions pass; top: one pin over, `u_lane3/scan_in[0]` at 291 ps against 200 ps, open | partitions-route-3, top-route-5 |
