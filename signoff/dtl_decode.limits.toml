@@ -29,3 +29,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x128 = 6.0
+
+# outline at RTL freeze: 116.262 x 86.40 um, the core sized for 52% utilization routed
+[[goal]]
+figure = "die_area_um2"
+max = 10060

@@ -33,3 +33,8 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_ds_read_latency"
 max = 5
+
+# outline at RTL freeze: 80.892 x 140.67 um, the core sized for 46% utilization routed
+[[goal]]
+figure = "die_area_um2"
+max = 11400

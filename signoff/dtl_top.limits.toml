@@ -87,3 +87,9 @@ max = 264
 [[goal]]
 figure = "bench_ds_read_latency"
 max = 5
+
+# outline at RTL freeze: 369.792 x 246.51 um (1.50:1), four lanes and the decode
+# partition at their utilization, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 91200
