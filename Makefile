@@ -7,8 +7,11 @@ LEVELS := dtl_lane dtl_decode dtl_top
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include model/model.mk
+-include eco/guard.mk
+-include eco/eco.mk
 
 .PHONY: all ci bench lock clean picture signoff
 
