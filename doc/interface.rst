@@ -194,6 +194,27 @@ signal and the ``L``-th field of each vector (``ds_req_wdata[128L+127:128L]``).
      - 128
      - four pixels
 
+Guard revision
+^^^^^^^^^^^^^^
+
+In the base revision ``ds_req_ready`` is high in every cycle out of reset. In
+the guard revision a lane also drops it for single cycles, so that its loader
+never loses more than four bank cycles in a row. Ready is low in cycle ``t``
+exactly when the loader has lost the bank cycles of the requests accepted in
+cycles ``t - 4`` to ``t - 1``, all of them writes ("Perpignan-DTL
+specification", section "Guard revision"). It is high in cycle ``t + 1`` and
+low at most once in any five consecutive cycles.
+
+A request offered in a low cycle is not accepted and waits, and the latency
+of ``ds_rsp_valid`` above is counted from its acceptance. A core reset clears
+the loss history, and ready stays low in reset as it does in the base
+revision.
+
+In the guard revision ``ds_req_valid``, ``ds_req_write`` and
+``ds_req_quad[0]`` reach the ready register through logic in the same cycle,
+besides their own input registers. This is a second exception to the rule in
+"Partition ports".
+
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 

@@ -274,6 +274,56 @@ stops returning credits, so no fill data is lost however long the loader
 waits. This revision has no bound on the number of bank cycles that the loader
 can lose in a row.
 
+Guard revision
+~~~~~~~~~~~~~~
+
+The guard revision bounds the starvation of the loader. After the loader has
+lost four bank cycles in a row, it wins the next one. The lane enforces this at
+the port: ``ds_req_ready`` is low in the port cycle whose request would take
+that bank cycle, which is two cycles before it. Everything else on the port,
+the bank arbitration included, is as in the base revision.
+
+The loader loses bank cycle ``b`` when its write waits for ``b`` and the
+depth/stencil write of bank cycle ``b`` uses one of the banks that the
+loader's write needs. A held write keeps its banks, so the next loss is
+already decided by the write accepted one cycle earlier. Out of reset,
+``ds_req_ready`` is low in port cycle ``t`` exactly when the loader loses bank
+cycles ``t - 2``, ``t - 1``, ``t`` and ``t + 1``. These are the bank
+cycles of the requests accepted in cycles ``t - 4`` to ``t - 1``, and every one
+of those requests is therefore a write. No request is accepted in cycle ``t``,
+bank cycle ``t + 2`` has no depth/stencil write, and the loader's held write
+takes it.
+
+The drop depends only on the history. ``ds_req_ready`` falls in cycle ``t``
+whether or not a request is offered in that cycle, and for a read as well as a
+write. It is high again in cycle ``t + 1``, and because the next run of four
+losses needs four more accepted writes, it is low at most once in any five
+consecutive cycles. With a conflicting write offered in every cycle and a
+loader that always has a write waiting, it is low in every fifth cycle.
+
+The depth/stencil unit sees a cycle in which its request is not accepted. The
+request waits, and it is accepted in the next cycle if it is still offered.
+Timing is counted from acceptance as before, so a read still returns 4 cycles
+after it is accepted, and requests still complete in the order of acceptance.
+
+The port cannot see the loader's writes, but two properties can be checked
+from the port alone: every low cycle out of reset follows four cycles of
+accepted writes, and no five consecutive cycles hold two low cycles. To make
+the guard act, offer writes in every cycle while a plane-mask tile loads into
+another slot. At ``LANE_PIXELS`` of 8 every loader write of such a tile covers
+two quads, so it needs all four banks and conflicts with any depth/stencil
+write.
+
+A core reset clears the loss history. ``ds_req_ready`` is low from the cycle
+in which the lane enters reset, as in the base revision (see Resets), and bank
+cycles lost before the reset do not count afterwards. Out of reset, the
+earliest cycle in which the guard can hold ``ds_req_ready`` low is the fifth
+cycle after it rises, since the four losses before that need writes accepted
+in the four cycles after it rises.
+
+The base revision never drops ``ds_req_ready`` out of reset, however many bank
+cycles the loader loses.
+
 Decode partition
 ----------------
 

@@ -97,7 +97,7 @@ fill buffer full, which is where a dropped fill word would show.
 Protocol models
 ---------------
 
-You run both models with ``make model``. ``make model-failures`` reruns two
+You run both models with ``make model``. ``make model-failures`` reruns three
 variants that must fail, and it passes only when each reports its expected
 violation.
 
@@ -120,30 +120,37 @@ Lane bank arbitration
 
 One step is one cycle of one lane. The model has ``ds_req_ready``, the port
 register, the bank-cycle register, the read return registers, the loader's
-pending write, a two-word fill buffer with credits, both link register stages
-and a source that sends while credits last. Bank A stands for banks 0 and 1
-and bank B for banks 2 and 3, which is exact because a depth/stencil write
-always uses one of these pairs. It checks fill word order, buffer overflow,
-credits, depth/stencil write and read timing, and that the loader and the port
-can always make progress. In the guard revision it also checks the loss bound
-of four, the exact cycle of every low ``ds_req_ready`` and at most one low
-cycle in five. The other lanes, pixel data and read-port contents are left
-out.
+pending write, a two-word fill buffer with credits, both link register stages,
+a source that sends while credits last and one core reset at any step. It
+arbitrates on the port register (R1), as the RTL does. Bank A stands for banks
+0 and 1 and bank B for banks 2 and 3, which is exact because a depth/stencil
+write always uses one of these pairs. It checks fill word order, buffer
+overflow, credits, depth/stencil write and read timing, that the loader and a
+depth/stencil write never share a bank in one bank cycle, and that the loader
+and the port can always make progress. In the guard revision it also checks
+the loss bound of four, the exact cycle of every low ``ds_req_ready`` and at
+most one low cycle in five. The other lanes, pixel data and read-port contents
+are left out.
 
-The guard's ready rule that the model proves is:
+The guard's ready rule that the model proves, in the names of the guard
+revision's ``dtl_lane_ds_port``, is:
 
 .. code-block:: text
 
-   ds_req_ready_next = not (lost_q and lost_now and port_conflict and request_conflict)
+   ready_next = not reset and not (lost_last_q and lost_bank_q and hold and request_conflict)
 
-   lost_now         = the pending loader write loses the bank cycle now in R2
-   lost_q           = lost_now one cycle earlier
-   port_conflict    = R1 holds a write that uses a bank of the pending write
+   hold             = the pending loader write loses the bank cycle that R1's write takes
+   lost_bank_q      = hold one cycle earlier: the loss of the bank cycle now in R2
+   lost_last_q      = lost_bank_q one cycle earlier
    request_conflict = the port accepts a write now that uses a bank of the pending write
 
-Only one bit of loss history is needed, because a held write is held whole,
-so the next two losses are already fixed by R1 and by the request being
-accepted. The rule must use acceptance and not ``ds_req_valid`` alone.
+The arbiter decides ``hold`` one cycle before the bank cycle, so two
+registered loss bits are needed. A held write keeps its banks, so the third
+and fourth losses are already fixed by ``hold`` and by the request being
+accepted. The rule must use acceptance and not ``ds_req_valid`` alone. The
+variant without the older loss bit (``bank_arbiter_guard_short``) must fail,
+and ``make model-failures`` checks that it reports a low ready in the wrong
+cycle.
 
 Mutants and coverage
 --------------------

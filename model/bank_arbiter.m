@@ -5,7 +5,8 @@
 -- uses one of these pairs (chosen by quad_x[0]), so the conflicts are exact,
 -- and a loader write needs A, B or both. The fill buffer holds two words
 -- instead of sixteen. The other three lanes, which can only delay the source,
--- the pixel data and the bank read ports are left out.
+-- the pixel data and the bank read ports are left out. One core reset can
+-- come in any cycle, and it is taken as a single firing.
 const
   -- false for the base revision, true for the guard revision
   GUARD: false;
@@ -14,6 +15,10 @@ const
   -- every cycle. The base revision is expected to fail "loader writes a fill
   -- word" then, and model.mk checks that it does.
   WRITE_EVERY_CYCLE: false;
+
+  -- Set to true to leave the older loss bit out of the ready rule. The guard
+  -- then drops ready one bank cycle early, and model.mk checks that it fails.
+  SHORT_HISTORY: false;
 
   FILL_DEPTH: 2;
 
@@ -49,18 +54,20 @@ type
   end;
 
 var
-  -- depth/stencil port
+  -- depth/stencil port, R1 and the depth/stencil side of R2
   ready: boolean;
   port_request: request_t;
   bank_request: request_t;
   read_data: boolean;
   response: boolean;
 
-  -- guard revision only
+  -- guard revision only, the losses of the bank cycle in R2 and the one before
+  lost_bank: boolean;
   lost_last: boolean;
 
-  -- loader
+  -- loader, its pending write and its side of R2
   loader_write: loader_write_t;
+  bank_write: loader_write_t;
   fill_buffer: array [0 .. FILL_DEPTH - 1] of sequence_t;
   fill_count: 0 .. FILL_DEPTH;
   fill_credit: boolean;
@@ -82,6 +89,8 @@ var
   loss_streak: 0 .. LOSS_LIMIT + 1;
   ready_history: array [1 .. 4] of boolean;
   loader_wrote: boolean;
+  reset_done: boolean;
+  reset_cycle: boolean;
 
 function needs(banks: bank_set_t; bank: bank_t): boolean;
 begin
@@ -111,29 +120,40 @@ begin
   return value = SEQUENCE - 1 ? 0 : value + 1;
 end;
 
-function loader_loses(): boolean;
+function idle_write(): loader_write_t;
+var
+  write: loader_write_t;
 begin
-  return loader_write.valid & bank_request.kind = WRITE
-         & needs(loader_write.banks, bank_request.bank);
+  write.valid := false;
+  undefine write.banks;
+  undefine write.sequence;
+  return write;
+end;
+
+-- The pending write is arbitrated against R1 one cycle before its bank cycle,
+-- as the arbiter's hold does.
+function loader_holds(): boolean;
+begin
+  return loader_write.valid & port_request.kind = WRITE
+         & needs(loader_write.banks, port_request.bank);
 end;
 
 function forms_write(): boolean;
 begin
-  return !loader_loses() & fill_count > 0;
+  return !loader_holds() & fill_count > 0;
 end;
 
-startstate "reset"
+procedure reset_lane();
 begin
-  ready := true;
   port_request := idle_request();
   bank_request := idle_request();
   read_data := false;
   response := false;
+  lost_bank := false;
   lost_last := false;
 
-  loader_write.valid := false;
-  undefine loader_write.banks;
-  undefine loader_write.sequence;
+  loader_write := idle_write();
+  bank_write := idle_write();
   undefine fill_buffer;
   fill_count := 0;
   fill_credit := false;
@@ -155,6 +175,27 @@ begin
   loader_wrote := false;
 end;
 
+startstate "reset"
+begin
+  reset_lane();
+  ready := true;
+  reset_done := false;
+  reset_cycle := false;
+end;
+
+-- Ready is low in the first cycle after the reset, because its register was
+-- reset. That cycle enters the history, so a guard drop in the next four
+-- cycles fails the history check.
+rule "core reset"
+  !reset_done
+==>
+begin
+  reset_lane();
+  ready := false;
+  reset_done := true;
+  reset_cycle := true;
+end;
+
 -- Inputs of one cycle: the offered request and the banks of a new loader
 -- write. Combinations that make no difference are fired once.
 ruleset kind: kind_t; bank: bank_t; banks: bank_set_t do
@@ -166,8 +207,8 @@ ruleset kind: kind_t; bank: bank_t; banks: bank_set_t do
   var
     request: request_t;
     accept: boolean;
-    lost: boolean;
-    won: boolean;
+    hold: boolean;
+    request_conflict: boolean;
     pop: boolean;
     send: boolean;
     next_write: loader_write_t;
@@ -186,11 +227,10 @@ ruleset kind: kind_t; bank: bank_t; banks: bank_set_t do
     end;
     accept := ready & kind != NONE;
 
-    -- arbitrate the bank cycle
-    lost := loader_loses();
-    won := loader_write.valid & !lost;
+    -- arbitrate the next bank cycle
+    hold := loader_holds();
 
-    -- check the depth/stencil pipeline
+    -- check the bank cycle in R2
     if accepted[2].kind = WRITE then
       assert "depth/stencil write missed its bank cycle"
         bank_request.kind = WRITE & bank_request.bank = accepted[2].bank;
@@ -199,38 +239,55 @@ ruleset kind: kind_t; bank: bank_t; banks: bank_set_t do
       bank_request.kind != WRITE | accepted[2].kind = WRITE;
     assert "read response not 4 cycles after acceptance"
       response = (accepted[4].kind = READ);
+    if bank_write.valid then
+      assert "loader and depth/stencil write share a bank"
+        bank_request.kind != WRITE | !needs(bank_write.banks, bank_request.bank);
+    end;
 
     -- check the fill word order
-    if won then
-      assert "fill word lost or duplicated" loader_write.sequence = expected_sequence;
+    if bank_write.valid then
+      assert "fill word lost or duplicated" bank_write.sequence = expected_sequence;
       expected_sequence := next_in_sequence(expected_sequence);
     end;
-    loader_wrote := won;
+    loader_wrote := bank_write.valid;
 
-    -- check the loss bound
+    -- Check the loss bound. Ready in this cycle decides the bank cycle after
+    -- the one that is arbitrated now, so it must be low exactly when the
+    -- loader loses its fourth bank cycle in a row now.
     if GUARD then
+      if hold then
+        assert "loader lost more than four bank cycles in a row"
+          loss_streak < LOSS_LIMIT;
+        loss_streak := loss_streak + 1;
+      else
+        loss_streak := 0;
+      end;
       assert "ds_req_ready low in the wrong cycle"
-        !ready_history[2] = (loss_streak = LOSS_LIMIT);
+        (!ready & !reset_cycle) = (loss_streak = LOSS_LIMIT);
       assert "ds_req_ready low twice in five cycles"
         ready | forall age: 1 .. 4 do ready_history[age] end;
-      loss_streak := lost ? loss_streak + 1 : 0;
-      assert "loader lost more than four bank cycles in a row"
-        loss_streak <= LOSS_LIMIT;
     end;
 
     -- Drop ready for the port cycle whose request would take the bank cycle
-    -- after the fourth loss in a row. The losses of the last and this bank
-    -- cycle are known, and those of the next two follow from the port
-    -- register and the request accepted now, because a lost write is held
-    -- whole with the same banks.
+    -- after the fourth loss in a row. The losses of the bank cycle in R2 and
+    -- the one before are registered, and hold gives the next one. The request
+    -- accepted now loses the one after, because a held write keeps its banks.
     if GUARD then
-      next_ready := !(lost_last & lost
-                      & port_request.kind = WRITE
-                      & needs(loader_write.banks, port_request.bank)
-                      & accept & kind = WRITE & needs(loader_write.banks, bank));
-      lost_last := lost;
+      request_conflict := accept & kind = WRITE & loader_write.valid
+                          & needs(loader_write.banks, bank);
+      next_ready := !((lost_last | SHORT_HISTORY) & lost_bank & hold
+                      & request_conflict);
+      lost_last := lost_bank;
+      lost_bank := hold;
     else
       next_ready := true;
+    end;
+
+    -- load the loader side of R2
+    if hold then
+      bank_write := idle_write();
+    else
+      bank_write := loader_write;
     end;
 
     -- form the next loader write
@@ -239,12 +296,10 @@ ruleset kind: kind_t; bank: bank_t; banks: bank_set_t do
       next_write.valid := true;
       next_write.banks := banks;
       next_write.sequence := fill_buffer[0];
-    elsif lost then
+    elsif hold then
       next_write := loader_write;
     else
-      next_write.valid := false;
-      undefine next_write.banks;
-      undefine next_write.sequence;
+      next_write := idle_write();
     end;
     loader_write := next_write;
 
@@ -307,6 +362,7 @@ ruleset kind: kind_t; bank: bank_t; banks: bank_set_t do
     ready_history[1] := ready;
 
     ready := next_ready;
+    reset_cycle := false;
   end;
 end;
 

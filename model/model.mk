@@ -8,7 +8,8 @@ MODEL_CC ?= cc
 # Each checker is a model with some of its boolean constants set to true.
 MODEL_CHECKS := slot_lifecycle bank_arbiter_base bank_arbiter_guard \
                 bank_arbiter_guard_write
-MODEL_FAILURES := slot_lifecycle_resident_only bank_arbiter_base_write
+MODEL_FAILURES := slot_lifecycle_resident_only bank_arbiter_base_write \
+                  bank_arbiter_guard_short
 
 slot_lifecycle.source := slot_lifecycle
 slot_lifecycle_resident_only.source := slot_lifecycle
@@ -23,6 +24,9 @@ bank_arbiter_guard_write.constants := GUARD WRITE_EVERY_CYCLE
 bank_arbiter_base_write.source := bank_arbiter
 bank_arbiter_base_write.constants := WRITE_EVERY_CYCLE
 bank_arbiter_base_write.expect := liveness property "loader writes a fill word" violated
+bank_arbiter_guard_short.source := bank_arbiter
+bank_arbiter_guard_short.constants := GUARD SHORT_HISTORY
+bank_arbiter_guard_short.expect := ds_req_ready low in the wrong cycle
 
 # Deadlock detection is off because a finished run has nothing left to do.
 # Progress is checked by the liveness properties of each model instead.
