@@ -40,6 +40,11 @@ class dtl_ds_unit;
   bit write_stream;
   bit [1:0] stream_slot;
 
+  // cycles in a row, up to the last, with a write accepted, and whether a
+  // run knows that the loader waits with a write of every bank
+  int write_run;
+  bit loader_waits;
+
   // statistics
   int reads_checked;
   int writes_accepted;
@@ -58,6 +63,8 @@ class dtl_ds_unit;
     writes_accepted = 0;
     max_latency = 0;
     last_accept_cycle = -1;
+    write_run = 0;
+    loader_waits = 1'b0;
     req_valid = 1'b0;
     req = '{default: '0};
   endfunction
@@ -91,6 +98,15 @@ class dtl_ds_unit;
     req_valid = 1'b0;
     jobs.delete();
     reads.delete();
+    write_run = 0;
+  endfunction
+
+  // Check ds_req_ready out of reset against the revision's rule
+  function void check_ready(bit ready);
+    string fault;
+    fault = model.ready_fault(ready, write_run, loader_waits);
+    if (fault != "")
+      dtl_bench_log::fail($sformatf("lane %0d: ds_req_ready %s", lane, fault));
   endfunction
 
   // Take the handshakes of the coming edge
@@ -126,6 +142,12 @@ class dtl_ds_unit;
     if (reads.size() != 0 && cycle >= reads[0].accepted + 4)
       dtl_bench_log::fail($sformatf("lane %0d: no response to the read of slot %0d quad %0d",
                                     lane, reads[0].slot, reads[0].quad));
+
+    // count the writes accepted in a row
+    if (req_valid && ready && req.write)
+      write_run++;
+    else
+      write_run = 0;
 
     // apply a taken request to the model
     if (req_valid && ready) begin

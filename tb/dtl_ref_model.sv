@@ -3,6 +3,12 @@ typedef class dtl_tile_record;
 
 class dtl_ref_model;
 
+  // Bank arbitration revision of the lanes. The guard revision holds
+  // ds_req_ready low for one cycle once the loader has lost LOSS_LIMIT bank
+  // cycles in a row.
+  static const bit GUARD = 1'b0;
+  static const int LOSS_LIMIT = 4;
+
   // expected depth of each pixel, by slot and tile position y*32+x
   bit [31:0] pixel [4][1024];
   bit known [4][1024];
@@ -16,6 +22,10 @@ class dtl_ref_model;
   // finished, for each slot
   int claims [4];
   int ds_busy [4];
+
+  // a core reset that has reached the top but not yet the lanes, whose
+  // loaders may still be writing
+  bit lanes_behind;
 
   // stimulus coverage, with values just past either end
   int clamped_low;
@@ -46,6 +56,7 @@ class dtl_ref_model;
     tiles_done = 0;
     for (int slot = 0; slot < 4; slot++)
       claims[slot] = 0;
+    lanes_behind = 1'b1;
   endfunction
 
   // Forget the tile memory and accesses when the reset reaches the lanes
@@ -54,6 +65,35 @@ class dtl_ref_model;
       ds_busy[slot] = 0;
       invalidate_slot(slot);
     end
+    lanes_behind = 1'b0;
+  endfunction
+
+  // Tell whether a lane's loader may have a write waiting
+  function bit loading();
+    if (lanes_behind)
+      return 1'b1;
+    for (int slot = 0; slot < 4; slot++)
+      if (claims[slot] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Judge ds_req_ready of a lane out of reset, given the number of cycles
+  // just before this one that each had a write accepted. The port shows a
+  // loss only as an accepted write, so a low cycle must follow LOSS_LIMIT of
+  // them while a tile loads. Where a run knows that the loader waits with a
+  // write of every bank, each accepted write is a loss, so ready must fall
+  // exactly after LOSS_LIMIT of them. An empty string means no fault.
+  function string ready_fault(bit ready, int write_run, bit loader_waits);
+    if (!GUARD)
+      return ready ? "" : "low out of reset in the base revision";
+    if (!ready && write_run < LOSS_LIMIT)
+      return $sformatf("low after %0d cycles of accepted writes", write_run);
+    if (!ready && !loading())
+      return "low with no tile loading";
+    if (ready && loader_waits && write_run >= LOSS_LIMIT)
+      return $sformatf("high after %0d losses in a row", write_run);
+    return "";
   endfunction
 
   function void invalidate_slot(int slot);

@@ -404,11 +404,15 @@ module dtl_tb;
       cfg_up_cycle = cycle;
     end
 
-    // check cfg_clk in every second cycle and ds_req_ready throughout
+    // Check cfg_clk in every second cycle and ds_req_ready throughout. The
+    // guard revision drops ready on a single lane, by its own history.
     if (core_up && cycle > core_up_cycle && cfg_phase == last_cfg_phase)
       dtl_bench_log::fail("cfg_phase does not alternate");
-    if (ds_up && ds_req_ready != 4'hF)
+    if (ds_up && !dtl_ref_model::GUARD && ds_req_ready != 4'hF)
       dtl_bench_log::fail($sformatf("ds_req_ready is %b out of reset", ds_req_ready));
+    if (ds_up && dtl_ref_model::GUARD)
+      for (int lane = 0; lane < 4; lane++)
+        ds[lane].check_ready(ds_req_ready[lane]);
     last_cfg_phase = cfg_phase;
   endtask
 
