@@ -4,12 +4,31 @@
 # are routed, or name any database with the CHECK_*_ODB variables.
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 CHECK_STAGE ?= 3_place
-CHECK_LANE_ODB ?= build/flow/dtl_lane/results/asap7/dtl_lane/base/$(CHECK_STAGE).odb
+
+# Revision of the lane: base, or guard for the lane after its functional ECO.
+# The guard lane has only a final database, beside its patched RTL, and the
+# decode partition and the top stay the base ones. Its logs go to a folder of
+# their own.
+CHECK_REVISION ?= base
+ifeq ($(filter base guard,$(CHECK_REVISION)),)
+$(error CHECK_REVISION is base or guard, not $(CHECK_REVISION))
+endif
+CHECK_GUARD_RTL ?= build/eco/guard/rtl
+CHECK_LANE_RESULTS = build/flow/dtl_lane/results/asap7/dtl_lane/$(CHECK_REVISION)
+CHECK_LANE_STAGE = $(if $(filter guard,$(CHECK_REVISION)),6_final,$(CHECK_STAGE))
+CHECK_RTL = $(if $(filter guard,$(CHECK_REVISION)),$(CHECK_GUARD_RTL),rtl)
+
+CHECK_LANE_ODB ?= $(CHECK_LANE_RESULTS)/$(CHECK_LANE_STAGE).odb
 CHECK_DECODE_ODB ?= build/flow/dtl_decode/results/asap7/dtl_decode/base/$(CHECK_STAGE).odb
 CHECK_TOP_ODB ?= build/flow/dtl_top/results/asap7/dtl_top/base/$(CHECK_STAGE).odb
 CHECK_TOP_NETLIST ?= build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v
-CHECK_BUILD := build/checks
+CHECK_BUILD := $(if $(filter guard,$(CHECK_REVISION)),build/checks-guard,build/checks)
 CHECK_OPENROAD := openroad -exit -no_init -no_splash
+
+# Levels that the scan shift, SLVT and utilization checks read
+CHECK_LEVELS ?= dtl_lane dtl_decode dtl_top
+check_short = $(subst dtl_lane,LANE,$(subst dtl_decode,DECODE,$(subst dtl_top,TOP,$(1))))
+check_odb = $(CHECK_$(call check_short,$(1))_ODB)
 
 # SLVT share of the standard cells at every level, in percent
 SLVT_LIMIT := 32
@@ -44,8 +63,8 @@ FLAT_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 FLAT_TOP_NETLIST ?= $(call FLAT_RESULTS,dtl_top)/6_final.v
 FLAT_TOP_SPEF ?= $(call FLAT_RESULTS,dtl_top)/6_final.spef
 FLAT_TOP_ODB ?=
-FLAT_LANE_NETLIST ?= $(call FLAT_RESULTS,dtl_lane)/6_final.v
-FLAT_LANE_SPEF ?= $(call FLAT_RESULTS,dtl_lane)/6_final.spef
+FLAT_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v
+FLAT_LANE_SPEF ?= $(CHECK_LANE_RESULTS)/6_final.spef
 FLAT_DECODE_NETLIST ?= $(call FLAT_RESULTS,dtl_decode)/6_final.v
 FLAT_DECODE_SPEF ?= $(call FLAT_RESULTS,dtl_decode)/6_final.spef
 
@@ -64,31 +83,27 @@ check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 # End a target that ran several parts: $(call check_verdict,TARGET)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
-.PHONY: checks test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
+.PHONY: checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
   check-flat-timing test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
 
 # Run every part of a target, and fail at the end if any part failed
 check-four-state:
 	@failed=0; \
 	$(call check_run,four-state simulation of the RTL,600,four_state/rtl.log, \
-	  scripts/check_four_state.sh rtl $(CHECK_BUILD)/four_state/rtl) || failed=1; \
+	  scripts/check_four_state.sh $(CHECK_RTL) $(CHECK_BUILD)/four_state/rtl) || failed=1; \
 	$(call check_run,four-state simulation of the synthesized top,600,four_state/netlist.log, \
-	  scripts/check_four_state.sh rtl $(CHECK_BUILD)/four_state/netlist $(CHECK_TOP_NETLIST)) || failed=1; \
+	  scripts/check_four_state.sh $(CHECK_RTL) $(CHECK_BUILD)/four_state/netlist $(CHECK_TOP_NETLIST)) || failed=1; \
 	$(call check_verdict,check-four-state)
 
 check-scan-shift:
 	@failed=0; \
-	$(call check_run,scan shift of dtl_lane,900,scan_shift/dtl_lane.log, \
-	  scripts/check_scan_shift.sh $(CHECK_LANE_ODB) $(CHECK_BUILD)/scan_shift/dtl_lane) || failed=1; \
-	$(call check_run,scan shift of dtl_decode,900,scan_shift/dtl_decode.log, \
-	  scripts/check_scan_shift.sh $(CHECK_DECODE_ODB) $(CHECK_BUILD)/scan_shift/dtl_decode) || failed=1; \
-	$(call check_run,scan shift of dtl_top,900,scan_shift/dtl_top.log, \
-	  scripts/check_scan_shift.sh $(CHECK_TOP_ODB) $(CHECK_BUILD)/scan_shift/dtl_top) || failed=1; \
+	$(foreach level,$(CHECK_LEVELS),$(call check_run,scan shift of $(level),900,scan_shift/$(level).log, \
+	  scripts/check_scan_shift.sh $(call check_odb,$(level)) $(CHECK_BUILD)/scan_shift/$(level)) || failed=1;) \
 	$(call check_verdict,check-scan-shift)
 
 check-slvt:
 	@failed=0; \
-	for odb in $(CHECK_LANE_ODB) $(CHECK_DECODE_ODB) $(CHECK_TOP_ODB); do \
+	for odb in $(foreach level,$(CHECK_LEVELS),$(call check_odb,$(level))); do \
 	  level=$$(basename $$(dirname $$(dirname $$odb))); \
 	  $(call check_run,SLVT share of $$level,300,slvt/$$level.log, \
 	    env CHECK_ODB=$$odb SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_OPENROAD) scripts/check_slvt.tcl) || failed=1; \
@@ -97,12 +112,9 @@ check-slvt:
 
 check-utilization:
 	@failed=0; \
-	$(call check_run,utilization of dtl_lane,300,utilization/dtl_lane.log, \
-	  env CHECK_ODB=$(CHECK_LANE_ODB) CHECK_CONFIG=flow/dtl_lane/config.mk \
-	  UTILIZATION_BAND="$(UTILIZATION_BAND_LANE)" $(CHECK_OPENROAD) scripts/check_utilization.tcl) || failed=1; \
-	$(call check_run,utilization of dtl_decode,300,utilization/dtl_decode.log, \
-	  env CHECK_ODB=$(CHECK_DECODE_ODB) CHECK_CONFIG=flow/dtl_decode/config.mk \
-	  UTILIZATION_BAND="$(UTILIZATION_BAND_DECODE)" $(CHECK_OPENROAD) scripts/check_utilization.tcl) || failed=1; \
+	$(foreach level,$(filter dtl_lane dtl_decode,$(CHECK_LEVELS)),$(call check_run,utilization of $(level),300,utilization/$(level).log, \
+	  env CHECK_ODB=$(call check_odb,$(level)) CHECK_CONFIG=flow/$(level)/config.mk \
+	  UTILIZATION_BAND="$(UTILIZATION_BAND_$(call check_short,$(level)))" $(CHECK_OPENROAD) scripts/check_utilization.tcl) || failed=1;) \
 	$(call check_verdict,check-utilization)
 
 check-outline:
@@ -154,3 +166,16 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks:$$failed"; exit 1; fi; \
 	echo "PASS: checks"
+
+# The checks that read the lane, on the guard revision: scan shift, SLVT share
+# and utilization of the guard lane, four-state simulation of its patched RTL,
+# and flat timing with the guard lane in all four places. Run them after
+# make lane-guard, which writes the patched RTL and the guard lane.
+checks-guard:
+	@failed=""; \
+	for target in check-four-state check-scan-shift check-slvt check-utilization check-flat-timing; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target CHECK_REVISION=guard CHECK_LEVELS=dtl_lane \
+	    || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: checks-guard:$$failed"; exit 1; fi; \
+	echo "PASS: checks-guard"

@@ -70,7 +70,7 @@ protocol models (`apt-get install rumur`).
 | `make place` | synthesis, scan swap, floorplan, grid and placement of both partitions |
 | `make final` | both partitions to GDS |
 | `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of every level, in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
 | `make signoff` | every level from its RTL to GDS, the hand-off views, a whole sign-off run of each level and the project's own checks; some hours, outside CI |
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
@@ -89,7 +89,7 @@ writes the partition views, synthesizes the top, and runs `signoff run
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, physical plan, design review, verification |
+| `doc/` | specification, interface, physical plan, integration guide, design review, verification |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the SRAMs' simulation models |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | Murphi models |
