@@ -61,12 +61,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
 	echo "PASS: signoff"
 
-# Layout picture of the placed top and its partitions
+# Layout picture of the routed top and its partitions, without fill and taps
 picture:
-	PICTURE_ODB=build/flow/dtl_top/results/asap7/dtl_top/base/3_place.odb \
-	PICTURE_LANE_ODB=build/flow/dtl_lane/results/asap7/dtl_lane/base/3_place.odb \
-	PICTURE_DECODE_ODB=build/flow/dtl_decode/results/asap7/dtl_decode/base/3_place.odb \
+	PICTURE_ODB=build/flow/dtl_top/results/asap7/dtl_top/base/6_final.odb \
+	PICTURE_LANE_ODB=build/flow/dtl_lane/results/asap7/dtl_lane/base/6_final.odb \
+	PICTURE_DECODE_ODB=build/flow/dtl_decode/results/asap7/dtl_decode/base/6_final.odb \
 	PICTURE_BOXES=build/picture_boxes.txt \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl
-	PICTURE_BOXES=build/picture_boxes.txt PICTURE_PNG=doc/images/dtl_top_placed.png \
+	PICTURE_BOXES=build/picture_boxes.txt PICTURE_PNG=doc/images/dtl_top_routed.png \
 	  klayout -zz -r scripts/layout_picture.py

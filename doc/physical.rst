@@ -294,7 +294,7 @@ Port budgets count from the mean clock arrival at the partition's registers
 (``at_mean_arrival`` from the sign-off kit), so the clock insertion of the top
 and of the partition cancel. A budget is the time outside the partition pin,
 given to ``set_input_delay -max`` and ``set_output_delay -max``. Every
-``-min`` is 0.
+``-min`` is 0 at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -304,29 +304,65 @@ given to ``set_input_delay -max`` and ``set_output_delay -max``. Every
      - Output (ps)
      - Mode
    * - ``ds_*`` (lane)
-     - 340
-     - 340
+     - 380
+     - 380
      - both
    * - ``axi_*`` (decode)
-     - 500
-     - 500
+     - 540
+     - 540
      - both
    * - ``fill_*``, ``done_*``, ``cmd_*``, ``rst``, ``lane_id``
      - 450
      - 600
      - both
    * - ``scan_enable``, ``scan_in``, ``scan_out``
-     - 340
-     - 340
+     - 380
+     - 380
      - func
    * - ``scan_in``, ``scan_out``
      - 2000
      - 2000
      - shift
 
-The top gives its depth/stencil ports 320 ps and its AXI4 read ports 480 ps
-outside the die. A top port is wired straight to the partition pin, and 20 ps
-is allowed for that wire, so the partition sees 340 ps and 500 ps.
+A partition pin that the top wires straight to a top port (``ds_``, ``axi_``
+and scan) gets the specification's budget of that port, plus the top's port
+strip and wire, plus a share for on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Specification (ps)
+     - Port strip and wire (ps)
+     - Variation share (ps)
+     - Partition budget (ps)
+   * - ``ds_*``
+     - 320
+     - 20
+     - 40
+     - 380
+   * - ``axi_*``
+     - 480
+     - 20
+     - 40
+     - 540
+   * - ``scan_in``, ``scan_out`` (func)
+     - 320
+     - 20
+     - 40
+     - 380
+
+The port strip holds one input or output buffer, and the wire from the die
+edge to the pin is at most 10 um on the north and south edges, so 20 ps covers
+both at SS. The variation share comes from the clock paths. A partition's own
+sign-off derates only its own tree, but the top and flat timing derate the
+whole path from the ``core_clk`` port, whose top part is about 205 ps to a
+lane pin and 230 ps to the decode pin at SS. Five percent of that on the
+launch and on the capture path is about 20 ps. The register that
+``at_mean_arrival`` takes as the reference in flat timing may lie anywhere in
+the 40 ps window around the common arrival target, which adds up to 20 ps. In
+run top-route-5 the decode partition passed its own sign-off with 500 ps on
+its AXI4 inputs, and flat timing missed those paths by 17.8 ps.
 
 A partition link (fill, plane, done and command links, the reset and the lane
 number) is registered in the partition at both ends and passes one register
@@ -335,16 +371,51 @@ between a partition and the top. The top owns the wire of the hop, which
 crosses up to the width of the lane row with repeaters, and the fill and plane
 links fan out to all four lanes, so the top takes the larger share. It has
 450 ps after its launch edge for a partition input, and 600 ps before its
-capture edge for a partition output. The partition keeps 409 ps for an input (port
-buffer, wire and setup of the register that the input drives) and 259 ps for
-an output (clock to output and the port buffer). An output register is pulled
-to its pin by the placer, while an input register stands by the logic that it
-feeds, which is why the input keeps the larger share.
+capture edge for a partition output. The partition keeps 409 ps for an input
+(port buffer, wire and setup of the register that the input drives) and
+259 ps for an output (clock to output and the port buffer). An output
+register is pulled to its pin by the placer, while an input register stands
+by the logic that it feeds, which is why the input keeps the larger share.
+The same variation share applies to a hop, but its register ends leave far
+more slack than 40 ps (flat setup slack of at least 338 ps on every link class
+in run top-route-5), so the split is kept.
 
-The scan ports are wired straight to the top's pins as well. In the shift mode
-the tester gives ``scan_in`` and ``scan_out`` 2 ns of the 10 ns cycle. In the
-sign-off modes ``scan_enable`` is static, held by case analysis, so its budget
-counts only in the flow, where it sizes the enable's buffer tree.
+In the shift mode the tester gives ``scan_in`` and ``scan_out`` 2 ns of the
+10 ns cycle. In the sign-off modes ``scan_enable`` is static, held by case
+analysis, so its budget counts only in the flow, where it sizes the enable's
+buffer tree.
+
+Hold margins
+~~~~~~~~~~~~
+
+The ``-min`` of 0 at a pin counts from the partition's mean arrival, and the
+variation share above applies to hold as well: at FF the top's part of a lane's
+clock path is about 200 ps, and flat timing and the top see up to 40 ps that
+the partition's sign-off does not. The flow therefore repairs hold at every
+partition pin to ``DTL_PORT_HOLD_MARGIN`` (20 ps) on top of the general
+``HOLD_SLACK_MARGIN`` (15 ps), by a ``-min`` of -20 ps that only the flow
+reads (``dtl_partition.sdc``). Sign-off still times the pins at 0. The top's
+port strip covers the rest with its input buffers. Without the pin margin, run
+top-route-6 missed hold at the top by 3.4 ps on 67 depth/stencil inputs whose
+lane kept 6.8 ps at its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flow margin (ps)
+     - Kept at sign-off
+   * - ``dtl_lane``, ``dtl_decode``
+     - 15, and 35 at the pins
+     - see the run table (run partitions-route-4)
+   * - ``dtl_top``
+     - 15
+     - see the run table (run top-route-7)
+
+The guard revision's ECO adds its cells at the lane's depth/stencil port and
+re-routes the nets that it touches, among them some ``ds_req_*`` inputs. A
+re-routed net of a few um moves a pin's hold by a few ps at FF, which the
+35 ps that the flow leaves at the pins covers.
 
 Synthesis and Vt
 ----------------
@@ -1067,6 +1138,23 @@ partition drawing the power of its own view at default activity. It runs PSM
 as it is, and once more with M5 ideal to separate the top's grid from the
 partition pins. Sign-off's figure is the one held to the 1.0% limit.
 
+Top nets
+~~~~~~~~
+
+Most top nets are short, because the ports sit in strips beside the
+partitions that they feed. The long ones are the fill, plane and command links
+along the channel, the scan chains and the scan enable, which run from the
+west edge to all five partitions, and ``cfg_`` and ``ts_`` nets into the top's
+own logic. Global routing plans them on the upper layers, but the detailed
+router may take a channel net on M2, whose wire has 46 ohm and 0.185 fF a um.
+Such a wire of length L has a slew of about 0.9 rcL^2 from its far end, plus
+2.2 times the driver's resistance by its load. With a ``BUFx2`` driver (about
+2 kohm at SS), 100 um comes to about 160 ps, which is the 200 ps limit less the
+flow's 20% ``SLEW_MARGIN``. So the repair on global routing
+(``top_grt_post.tcl``) buffers every net longer than 100 um
+(``DTL_MAX_WIRE_LENGTH``) as well as every net over the slew limit. In run
+top-route-5, one scan net of 223 um, 138 um of it on M2, reached 291 ps.
+
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
 
@@ -1238,7 +1326,11 @@ takes about five minutes, and under seven with the views.
        and hold repair, and hold repair of the cfg_clk paths at the slow and
        then the fast corner
    * - ``top-route``
-     - global routing with slew, setup and hold repair, detailed routing, fill
+     - global routing with slew, setup and hold repair, detailed routing, fill,
+       then ``top-route-repair``
+   * - ``top-route-repair``
+     - the repair on the routed top (see below), which writes ``5_route.odb``
+       again from ``5_3_fillcell.odb``
    * - ``top-final``
      - final database, extraction, netlist, and the GDS with the partitions'
        layouts merged in
@@ -1246,7 +1338,8 @@ takes about five minutes, and under seven with the views.
      - the routed top's LEF and Liberty for each corner, one session a corner
    * - ``handoff``
      - GDS, LEF, Liberty for each corner, netlist, SPEF and both modes'
-       constraints of every level, under ``build/handoff/LEVEL``
+       constraints of every level and both revisions, under
+       ``build/handoff/REVISION/LEVEL``
 
 ``make signoff`` in the root runs the whole chain from a clean checkout: both
 partitions to GDS, their views, the top to GDS, the hand-off views, a whole
@@ -1260,6 +1353,28 @@ still being built. The summary of a report is
 ``reports/asap7/dtl_top/base/3_place_top_summary.rpt``, beside the worst
 paths with the scan enable free and held low, the drop per instance and the
 congestion report.
+
+Repair on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing plans each wire, and the detailed router may still take a
+long net on a lower layer, so a slew or a few ps of hold can miss only after
+detailed routing. ``flow/scripts/top_route_repair.tcl`` runs as a stage of
+its own on the filled, routed database. It extracts the wires with OpenRCX
+and the platform's rules, as sign-off does, and reads them at both corners.
+If setup, hold, slew and capacitance all pass, it keeps the database as it
+is. Otherwise it removes the fill, starts an incremental global route, and
+repairs slew, capacitance and long nets (``DTL_MAX_WIRE_LENGTH``), then setup
+and hold at sign-off's limits (hold with 2 ps to spare). Only the new and
+resized cells are legalized, since every other cell is locked for detailed
+placement. The global route then ends, which gives the changed nets new
+guides. The stage drops every signal wire and routes again from the guides,
+because the router re-routes every net that has a guide and does not take
+the wires of a database loaded in a new session as clean (run
+top-route-repair-1). It then fills, joins the supplies, writes
+``5_route.odb`` and prints the figures before and after. The paths to and
+from cfg_clk's registers are left out of its figures and repairs, since with
+both corners loaded cfg_clk takes the wrong latency. Sign-off judges them.
 
 Placement results
 ~~~~~~~~~~~~~~~~~

@@ -24,7 +24,7 @@ DECODE_RESULTS = $(DECODE_WORK)/results/asap7/dtl_decode/base
 TOP_VIEWS := $(foreach partition,dtl_lane dtl_decode, \
   $(TOP_ABSTRACTS)/$(partition).lef $(foreach corner,slow typ fast,$(TOP_ABSTRACTS)/$(partition)_$(corner).lib))
 
-.PHONY: abstracts top-synth top-floorplan top-place top-report top-repair top-sdc top-cts top-route top-final
+.PHONY: abstracts top-synth top-floorplan top-place top-report top-repair top-sdc top-cts top-route top-route-repair top-final
 
 # Partition views, one OpenROAD session for each corner. The partitions time
 # only slow and fast, so the typical libraries for sign-off's power are named here.
@@ -90,8 +90,14 @@ top-cts:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_hold.tcl RUN_LOG_NAME_STEM=4_1_hold_fast CORNERS=fast
 	$(TOP_ORFS) do-4_cts
 
+# Routing, then a repair of the last misses on the routed database in a
+# session of its own, which writes 5_route.odb again from 5_3_fillcell.odb
 top-route:
 	$(TOP_ORFS) do-route
+	$(MAKE) --no-print-directory top-route-repair
+
+top-route-repair:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 
 top-final:
 	$(TOP_ORFS) do-finish

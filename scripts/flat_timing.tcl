@@ -205,6 +205,43 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded >> $::env(FLAT_REPORT)
 }
 
+# Report the worst slack of each interface class, through the partition pins
+# or the top ports that carry it
+set interfaces {
+  ds_in     {u_lane*/ds_req_*}          {}
+  ds_out    {u_lane*/ds_rsp_*}          {}
+  axi_in    {u_decode/axi_*}            {input}
+  axi_out   {u_decode/axi_*}            {output}
+  fill      {u_lane*/fill_* u_decode/fill_*} {}
+  done      {u_lane*/done_*}            {}
+  cmd       {u_decode/cmd_*}            {}
+  ts        {ts_*}                      {port}
+  cfg       {cfg_*}                     {port}
+  scan      {scan_in* scan_out*}        {port}
+}
+foreach {name patterns kind} $interfaces {
+  if {$kind eq "port"} {
+    set through [get_ports -quiet $patterns]
+  } elseif {$kind eq ""} {
+    set through [get_pins -quiet $patterns]
+  } else {
+    set through [get_pins -quiet $patterns -filter "direction == $kind"]
+  }
+  if {![llength $through]} {
+    stop "interface $name matches no pin"
+  }
+  set line [format "Interface %-8s" $name]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -through $through -path_delay $side -sort_by_slack]
+    if {[llength $ends]} {
+      append line [format " %s %.1f ps" $check [get_property [lindex $ends 0] slack]]
+    } else {
+      append line " $check unconstrained"
+    }
+  }
+  puts $line
+}
+
 # Clock arrival at every register clock pin. SRAMs are no sinks, and the
 # arrival procedures leave out clock gates and registers that drive a clock.
 set memories [lmap cell [get_lib_cells -quiet */*] {

@@ -38,5 +38,5 @@ for kind, (number, fill, frame, hollow) in styles.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 900, 600)
+view.save_image(picture, 600, 400)
 print(f"wrote {picture}")

@@ -1,4 +1,4 @@
-# Boxes of a placed top and its placed partitions for the layout picture
+# Boxes of a routed top and its routed partitions for the layout picture
 set out [open $::env(PICTURE_BOXES) w]
 set partitions [dict create dtl_lane $::env(PICTURE_LANE_ODB) dtl_decode $::env(PICTURE_DECODE_ODB)]
 
@@ -19,7 +19,8 @@ proc put_cells {out block dx dy} {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" && [string match "fake*" [$master getName]]} {
       put $out sram [$inst getBBox] $dx $dy
-    } elseif {[string match "CORE*" [$master getType]] && ![string match "TAPCELL*" [$master getName]]} {
+    } elseif {[string match "CORE*" [$master getType]] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+        && ![string match "TAPCELL*" [$master getName]] && ![string match "FILLER*" [$master getName]]} {
       put $out cell [$inst getBBox] $dx $dy
     }
   }
@@ -31,7 +32,7 @@ odb::read_db $top_db $::env(PICTURE_ODB)
 set top [[$top_db getChip] getBlock]
 put $out die [$top getDieArea] 0 0
 
-# Draw each partition from its own placed database
+# Draw each partition from its own routed database
 foreach inst [$top getInsts] {
   set name [[$inst getMaster] getName]
   if {![dict exists $partitions $name]} {

@@ -19,15 +19,15 @@ sdc = ["flow/constraints/dtl_decode.shift.sdc"]
 # tighten the general one
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.340]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "axi_*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = "fill_*"

@@ -19,8 +19,8 @@ sdc = ["flow/constraints/dtl_lane.shift.sdc"]
 # tighten the general one
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.340]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -16,10 +16,10 @@ source $constraints/dtl_partition.sdc
 sram_derate fakeram_256x128
 
 # AXI4 read master, wired straight to the top's pins
-port_budget {axi_*} 500 500
+port_budget {axi_*} 540 540
 
 # Command, fill and plane links and reset, registered in the top
 port_budget {cmd_* fill_* rst} 450 600
 
 # Scan, wired straight to the top's pins
-port_budget {scan_enable scan_in scan_out} 340 340
+port_budget {scan_enable scan_in scan_out} 380 380

@@ -16,10 +16,10 @@ source $constraints/dtl_partition.sdc
 sram_derate fakeregfile_128x64
 
 # Depth/stencil port, wired straight to the top's pins
-port_budget {ds_*} 340 340
+port_budget {ds_*} 380 380
 
 # Fill, plane and done links, reset and lane number, registered in the top
 port_budget {fill_* done_* rst lane_id} 450 600
 
 # Scan, wired straight to the top's pins
-port_budget {scan_enable scan_in scan_out} 340 340
+port_budget {scan_enable scan_in scan_out} 380 380

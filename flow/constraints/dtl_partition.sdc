@@ -22,18 +22,26 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Apply an input and an output budget to the ports that match, hold at zero
+# The flow repairs hold at the pins to a margin that sign-off's zero leaves
+# out, because the top and flat timing see the derates of the clock paths that
+# the partition does not own and the ECO's re-route moves a few ps
+set hold_margin 0
+if {[info exists ::env(DTL_PORT_HOLD_MARGIN)]} {
+  set hold_margin $::env(DTL_PORT_HOLD_MARGIN)
+}
+
+# Apply an input and an output budget to the ports that match
 proc port_budget {patterns input output} {
-  global outside
+  global outside hold_margin
   set inputs [get_ports $patterns -filter "direction == input"]
   set outputs [get_ports $patterns -filter "direction == output"]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $input $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [expr {-$hold_margin}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $output $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -min [expr {-$hold_margin}] $outputs
   }
 }
 

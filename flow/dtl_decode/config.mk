@@ -68,6 +68,11 @@ export DTL_SRAM_CLOCK_LEVEL = 2
 # Detailed routing took 6 ps of the hold margin, and flat timing at the top
 # reads hold inside a block a few ps worse
 export HOLD_SLACK_MARGIN = 15
+# Hold margin at the partition pins in the flow, in ps, on top of the above
+# ("Perpignan-DTL physical plan", Budgets)
+export DTL_PORT_HOLD_MARGIN = 20
+# Share of the cells that hold repair may add as buffers, in percent
+export DTL_HOLD_BUFFER_PERCENT = 30
 
 # Utilization of the routed database that the core was sized for, in percent
 export DTL_UTILIZATION_TARGET = 52

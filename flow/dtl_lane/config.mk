@@ -68,6 +68,9 @@ export DTL_SRAM_CLOCK_LEVEL = 2
 # Detailed routing took 6 ps of the hold margin, and flat timing at the top
 # reads hold inside a block a few ps worse
 export HOLD_SLACK_MARGIN = 15
+# Hold margin at the partition pins in the flow, in ps, on top of the above
+# ("Perpignan-DTL physical plan", Budgets)
+export DTL_PORT_HOLD_MARGIN = 20
 
 # Utilization of the routed database that the core was sized for, in percent
 export DTL_UTILIZATION_TARGET = 46

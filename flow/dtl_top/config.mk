@@ -82,6 +82,10 @@ export DTL_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
 export DTL_CLOCK_TOLERANCE = 20
 export DTL_CLOCK_INSERTION = 410 490
 export HOLD_SLACK_MARGIN = 15
+# Flat timing counts each port budget from the mean over the whole design and
+# derates the clock paths that the top's own sign-off shares, about 35 ps
+# more than the top's own sign-off sees on its port paths
+export SETUP_SLACK_MARGIN = 40
 
 # Hold of the paths to and from the cfg_clk registers is repaired with one
 # corner loaded at a time, slow then fast, after the tree (top_hold.tcl). With both corners loaded, cfg_clk takes the slow latency up to the
@@ -95,6 +99,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # 200 ps limit after routing, where the estimate came out 77 ps short.
 export POST_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_post.tcl
 export SLEW_MARGIN = 20
+# Longest net without a repeater, in um: 200 ps of slew less the margin above,
+# for a BUFx2 driving M2 ("Perpignan-DTL physical plan", Top nets)
+export DTL_MAX_WIRE_LENGTH = 100
 
 # Routing and GDS, with the routed partitions' layouts merged in. The SRAMs
 # inside them have only empty layouts in this kit.

@@ -246,7 +246,13 @@ if {[info exists ::env(DTL_HOLD_APART)]} {
   unset_path_exceptions -hold -to $apart
   unset_path_exceptions -hold -from $apart
 } else {
-  repair_timing_helper
+  # The decode partition's hold repair needs more buffers than the resizer's
+  # default cap (RSZ-0060 at 2,834 with the pin margin)
+  set buffer_cap {}
+  if {[info exists ::env(DTL_HOLD_BUFFER_PERCENT)]} {
+    set buffer_cap [list -max_buffer_percent $::env(DTL_HOLD_BUFFER_PERCENT)]
+  }
+  repair_timing_helper {*}$buffer_cap
 }
 detailed_placement
 check_placement -verbose

@@ -5,7 +5,11 @@
 # top skips it (SKIP_INCREMENTAL_REPAIR) and repairs here, with the hold of the
 # cfg_clk paths left out as after the tree.
 estimate_parasitics -global_routing
-repair_design_helper
+
+# Repeat every net longer than DTL_MAX_WIRE_LENGTH as well. The router can take
+# a long channel net on M2, where the slew limit is reached at about that length
+# from a small driver, and global routing does not see it.
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(DTL_MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -2,7 +2,7 @@
 
 # Sign-off modes hold scan_enable by case analysis, so read them as sign-off does
 set mode $::env(TOP_SDC_MODE)
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
+unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(DTL_PORT_HOLD_MARGIN)
 unset ::env(DTL_CONSTRAINTS)
 
 # Load both corners and the netlist
