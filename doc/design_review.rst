@@ -41,7 +41,10 @@ First review
      - high
      - Ready is dropped in the port cycle whose request would use the won bank
        cycle, two cycles earlier. The rule is model-checked in both revisions.
-     - arbitration model (``make model``); guard bench run not yet (ECO)
+     - arbitration model (``make model``, both revisions); guard revision's
+       bench runs ``guard_four``, ``guard_three``, ``guard_reset`` and
+       ``guard_saturate`` (writes every cycle, ready low exactly once in
+       five, every fill completes)
    * - R4
      - Header and payload read one after the other, one tile per buffer, make
        back-to-back plane-mask tiles take 45.5 cycles at a memory latency of

@@ -146,6 +146,24 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (router)
      - 67 hold misses, one slew, clock slew 72 ps
+   * - top-route-repair-1
+     - ``dtl_top``
+     - repair stage on the routed top of run top-route-5
+     - -53.9 (stage's own session)
+     - not measured
+     - -2.4 (stage's own session)
+     - 0
+     - 0 (router)
+     - 138 cells added; 2 slew misses left
+   * - partitions-route-4
+     - ``dtl_lane``, ``dtl_decode``
+     - routed, GDS, whole sign-off (PASS, PASS)
+     - +19.5, +13.1
+     - 0
+     - +5.5, +3.6
+     - 0
+     - 0
+     - lane 3,860.6 um2, 46%; decode 2,199.4 um2, 52%
 
 Records
 -------
@@ -166,3 +184,5 @@ Records
    top-route-5
    make-signoff-1
    top-route-6
+   top-route-repair-1
+   partitions-route-4

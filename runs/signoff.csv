@@ -2,33 +2,33 @@ name,figure,value
 dtl_decode,bench_ds_read_latency,4
 dtl_decode,bench_lane_pixels,8
 dtl_decode,bench_plane_tile_cycles,32
-dtl_decode,cell_area_um2,2183.02
+dtl_decode,cell_area_um2,2199.41
 dtl_decode,core_area_um2,9611.95
 dtl_decode,die_area_um2,10045
 dtl_decode,excepted_endpoints,0
 dtl_decode,exceptions,2
-dtl_decode,hold_slack_ns,0.009822
+dtl_decode,hold_slack_ns,0.003596
 dtl_decode,period_ns,0.889
-dtl_decode,power_mw,24.2271
-dtl_decode,setup_slack_ns,0.026989
+dtl_decode,power_mw,24.2338
+dtl_decode,setup_slack_ns,0.01307
 dtl_decode,synth_cells,12084
 dtl_decode,timed_endpoints,12428
-dtl_decode,wire_length_um,96650.6
+dtl_decode,wire_length_um,96751.3
 dtl_lane,bench_ds_read_latency,4
 dtl_lane,bench_lane_pixels,8
 dtl_lane,bench_plane_tile_cycles,32
-dtl_lane,cell_area_um2,3839.05
+dtl_lane,cell_area_um2,3860.61
 dtl_lane,core_area_um2,10905.2
 dtl_lane,die_area_um2,11379.1
 dtl_lane,excepted_endpoints,0
 dtl_lane,exceptions,2
-dtl_lane,hold_slack_ns,0.006178
+dtl_lane,hold_slack_ns,0.005526
 dtl_lane,period_ns,0.889
-dtl_lane,power_mw,52.5425
-dtl_lane,setup_slack_ns,0.0378
+dtl_lane,power_mw,52.4535
+dtl_lane,setup_slack_ns,0.019473
 dtl_lane,synth_cells,23020
 dtl_lane,timed_endpoints,17784
-dtl_lane,wire_length_um,149512
+dtl_lane,wire_length_um,150700
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
