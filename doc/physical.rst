@@ -1155,6 +1155,13 @@ flow's 20% ``SLEW_MARGIN``. So the repair on global routing
 (``DTL_MAX_WIRE_LENGTH``) as well as every net over the slew limit. In run
 top-route-5, one scan net of 223 um, 138 um of it on M2, reached 291 ps.
 
+The top's clock nets are routed on M6 and M7 only (``top_grt_pre.tcl``),
+whose resistance is about a quarter of M2's. The leaf split of the clock hook
+puts copies of a leaf buffer on the leaf's input net, so that net can run
+140 um along the channel to the link stages, and on the lower layers it
+reached 216 ps of slew at a copy's input (run top-route-7). The repair does
+not buffer clock nets, and sign-off's clock slew limit is 60 ps at TT.
+
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
 

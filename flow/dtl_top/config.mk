@@ -97,6 +97,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the
 # 200 ps limit after routing, where the estimate came out 77 ps short.
+export PRE_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_post.tcl
 export SLEW_MARGIN = 20
 # Longest net without a repeater, in um: 200 ps of slew less the margin above,

@@ -106,6 +106,16 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 puts "Repair on the routed top: $moved new or moved cells, [dict size $changed] nets changed"
 
+# Keep the routed database when the repair changed nothing, for example on a
+# clock net, which repair_design leaves alone
+if {$moved == 0} {
+  puts "Routed top: the repair changed nothing, the misses above remain"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $results/5_route.odb
+  exit
+}
+
 # Route every signal net again from the guides. The router re-routes every net
 # that has a guide, and over the wires of a database loaded in a new session
 # it broke 409 untouched nets (run top-route-6), so no old wire is kept. Only
