@@ -1155,12 +1155,15 @@ flow's 20% ``SLEW_MARGIN``. So the repair on global routing
 (``DTL_MAX_WIRE_LENGTH``) as well as every net over the slew limit. In run
 top-route-5, one scan net of 223 um, 138 um of it on M2, reached 291 ps.
 
-The top's clock nets are routed on M6 and M7 only (``top_grt_pre.tcl``),
-whose resistance is about a quarter of M2's. The leaf split of the clock hook
-puts copies of a leaf buffer on the leaf's input net, so that net can run
-140 um along the channel to the link stages, and on the lower layers it
-reached 216 ps of slew at a copy's input (run top-route-7). The repair does
-not buffer clock nets, and sign-off's clock slew limit is 60 ps at TT.
+The repair does not buffer clock nets, so the clock hook keeps its own nets
+short. Its leaf split puts copies of a leaf buffer on the leaf's input net,
+and a copy that lies more than twice ``DTL_CLOCK_LEAF_REACH`` from that net's
+driver gets a repeater halfway. Without it, one input net ran 140 um along the
+channel to the link stages and reached 216 ps of slew at a copy's input (run
+top-route-7). Routing the clock nets on M6 and M7 alone kept that net under
+the limit, but every leaf then climbed a via stack to each sink and broke
+sign-off's clock slew limit of 60 ps at TT. On M4 to M7 the routes came out
+as on every layer.
 
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
@@ -1369,10 +1372,12 @@ long net on a lower layer, so a slew or a few ps of hold can miss only after
 detailed routing. ``flow/scripts/top_route_repair.tcl`` runs as a stage of
 its own on the filled, routed database. It extracts the wires with OpenRCX
 and the platform's rules, as sign-off does, and reads them at both corners.
-If setup, hold, slew and capacitance all pass, it keeps the database as it
-is. Otherwise it removes the fill, starts an incremental global route, and
-repairs slew, capacitance and long nets (``DTL_MAX_WIRE_LENGTH``), then setup
-and hold at sign-off's limits (hold with 2 ps to spare). Only the new and
+If hold, slew and capacitance pass and setup keeps the flow's 40 ps margin
+(``SETUP_SLACK_MARGIN``, for the share that flat timing adds on the port
+paths), it keeps the database as it is. Otherwise it removes the fill, starts
+an incremental global route, and repairs slew, capacitance and long nets
+(``DTL_MAX_WIRE_LENGTH``), then setup to that margin and hold with 2 ps to
+spare. Only the new and
 resized cells are legalized, since every other cell is locked for detailed
 placement. The global route then ends, which gives the changed nets new
 guides. The stage drops every signal wire and routes again from the guides,

@@ -164,6 +164,24 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - lane 3,860.6 um2, 46%; decode 2,199.4 um2, 52%
+   * - top-route-7
+     - ``dtl_top``
+     - routed three times, GDS; sign-off and flat timing of the second
+     - flat +3.1
+     - not measured
+     - -22.1 (flat, SS, core_clk to cfg_clk)
+     - 0
+     - 0 (router)
+     - clock slew 216 ps on a split net; clock tree checks failed
+   * - top-route-8
+     - ``dtl_top``
+     - routed, GDS, sign-off
+     - +25.1 (stage session); flat -19.1
+     - not measured
+     - flat +7.7 (SS), +6.0 (FF)
+     - 0
+     - 0 (router); 7,949 in sign-off's routing check
+     - clocks, routing and lvs failed
 
 Records
 -------
@@ -186,3 +204,5 @@ Records
    top-route-6
    top-route-repair-1
    partitions-route-4
+   top-route-7
+   top-route-8

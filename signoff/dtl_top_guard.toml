@@ -6,7 +6,8 @@ design = "designs/dtl_top_guard.json"
 [files]
 synth = "build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v"
 odb = "build/flow/dtl_top/results/asap7/dtl_top/base/6_final.odb"
-gds = "build/flow/dtl_top/results/asap7/dtl_top/base/6_final.gds"
+# The routed top's layout with the guard lane merged in, as make handoff writes it
+gds = "build/handoff/guard/dtl_top/dtl_top.gds"
 
 [[mode]]
 name = "func"

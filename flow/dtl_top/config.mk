@@ -69,11 +69,16 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 # top-route-3), so the hook splits a leaf whose loads lie further apart than
 # DTL_CLOCK_LEAF_REACH um.
 export CTS_CLUSTER_DIAMETER = 20
-export CTS_CLUSTER_SIZE = 16
+# Leaves of 16 to 24 registers over 50 um reached 67 ps of clock slew at TT,
+# against sign-off's 60 ps (run top-route-8)
+export CTS_CLUSTER_SIZE = 12
 export CTS_BUF_DISTANCE = 40
 export DTL_CLOCK_LEAF_REACH = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
+# Layer on which the tree, the clock hook and the cfg_clk hold sessions
+# estimate the clock wires
+export DTL_CLOCK_WIRE_LAYER = M5
 export POST_CTS_TCL = $(DTL_ROOT)/flow/scripts/top_cts_post.tcl
 export DTL_CLOCK_TARGET = 450
 export DTL_CLOCK_TARGET_FAST = 295
@@ -97,7 +102,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the
 # 200 ps limit after routing, where the estimate came out 77 ps short.
-export PRE_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DTL_ROOT)/flow/scripts/top_grt_post.tcl
 export SLEW_MARGIN = 20
 # Longest net without a repeater, in um: 200 ps of slew less the margin above,

@@ -1,8 +1,13 @@
 # Clock tree preparation
 
-# Estimate clock wires on M5, where the trunk is routed. The platform's clock
-# wire (51 ohm/um) would make the tree builder overbuffer.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the layer where the trunk is routed, M5 unless
+# DTL_CLOCK_WIRE_LAYER names another. The platform's clock wire (51 ohm/um)
+# would make the tree builder overbuffer.
+set ::clock_wire_layer M5
+if {[info exists ::env(DTL_CLOCK_WIRE_LAYER)]} {
+  set ::clock_wire_layer $::env(DTL_CLOCK_WIRE_LAYER)
+}
+set_wire_rc -clock -layer $::clock_wire_layer
 
 # Take the macro clock pins off the clock net. The tree builder would put them
 # on a macro tree of their own, balanced apart from the registers, so they are

@@ -262,7 +262,7 @@ proc delay_group {name last_buffer x y arrival_command} {
 # loads are taken in order along x, a new cluster starts where one lies more
 # than DTL_CLOCK_LEAF_REACH um from the cluster's first, and each cluster but
 # the nearest gets a copy of the leaf buffer at its centre, on the same input
-# net, so no level is added.
+# net, so no level is added unless the copy lies far from that net's driver.
 set reach [ord::microns_to_dbu $::env(DTL_CLOCK_LEAF_REACH)]
 set split_index 0
 foreach net [$block getNets] {
@@ -310,6 +310,7 @@ foreach net [$block getNets] {
     }
   }
   set input [[$leaf findITerm A] getNet]
+  set input_driver [$input getFirstOutput]
   foreach cluster $clusters index [lsearch -all $clusters *] {
     if {$index == $nearest} {
       continue
@@ -317,13 +318,36 @@ foreach net [$block getNets] {
     set copy_net [add_clock_net "clock_leaf_split_$split_index"]
     set xs [lmap load $cluster {lindex $load 0}]
     set ys [lmap load $cluster {lindex $load 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     foreach load $cluster {
       set iterm [lindex $load 2]
       $iterm disconnect
       $iterm connect $copy_net
     }
-    add_buffer [$leaf getMaster] "clock_leaf_split_buffer_$split_index" $input $copy_net \
-      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # Drive a copy that lies more than twice the reach from the input net's
+    # driver through a repeater halfway, fed from the net one level up where
+    # that driver is a buffer, so that the copy keeps the depth of its
+    # siblings. On the shared input net such a copy 140 um along the channel
+    # saw 216 ps of slew after routing, and its registers arrived 68 ps after
+    # the port registers' mean (run top-route-7).
+    set copy_input $input
+    if {$input_driver ne "NULL"} {
+      set driver [$input_driver getInst]
+      lassign [box_centre [$driver getBBox]] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $reach} {
+        set repeat_input $input
+        set upper [$driver findITerm A]
+        if {[string match BUF* [[$driver getMaster] getName]] && $upper ne "NULL" && [$upper getNet] ne "NULL"} {
+          set repeat_input [$upper getNet]
+        }
+        set copy_input [add_clock_net "clock_leaf_repeat_$split_index"]
+        add_buffer [$leaf getMaster] "clock_leaf_repeat_buffer_$split_index" $repeat_input $copy_input \
+          [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      }
+    }
+    add_buffer [$leaf getMaster] "clock_leaf_split_buffer_$split_index" $copy_input $copy_net $x $y
     incr split_index
   }
   puts "Split clock leaf [$net getName], [llength $loads] loads, into [llength $clusters] clusters"

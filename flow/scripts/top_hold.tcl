@@ -8,7 +8,7 @@ if {[llength [sta::scenes]] != 1} {
 
 # Time with the tree and the budgets at the registers' mean arrival, as after
 # the tree
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(DTL_CLOCK_WIRE_LAYER)
 set ::clock_tree_built 1
 source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc
 estimate_parasitics -placement

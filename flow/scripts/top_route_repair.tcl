@@ -8,7 +8,10 @@ set results $::env(RESULTS_DIR)
 set apart [all_registers -clock $::env(DTL_HOLD_APART)]
 
 # Extract the routed wires as sign-off does (OpenRCX, the platform's rules),
-# one SPEF for both corners
+# one SPEF for both corners. Extraction rewrites the wires of the session's
+# database as trees from a pin, and such a database written back failed
+# sign-off's routing check with 7,949 markers (run top-route-8), so the stage
+# writes a database only after routing again, or copies its input.
 proc extract_routed {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -50,11 +53,14 @@ define_process_corner -ext_model_index 0 X
 extract_routed 5_4_route_before
 set before [repair_figures before $apart]
 
-# Keep the routed database as it is when nothing misses
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+# Keep the routed database as it is when nothing misses. Setup is held to the
+# flow's margin (SETUP_SLACK_MARGIN), since flat timing reads the top's port
+# paths about 35 ps worse than this session does.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= 0
     && [dict get $before slew] + [dict get $before capacitance] == 0} {
   puts "Routed top: nothing to repair"
-  orfs_write_db $results/5_route.odb
+  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
   exit
 }
 
@@ -69,7 +75,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose -slew_margin 0 -cap_margin 0 -max_wire_length $::env(DTL_MAX_WIRE_LENGTH)
 leave_out_apart $apart
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin 2 -verbose
 take_in_apart $apart
 
@@ -110,9 +116,7 @@ puts "Repair on the routed top: $moved new or moved cells, [dict size $changed] 
 # clock net, which repair_design leaves alone
 if {$moved == 0} {
   puts "Routed top: the repair changed nothing, the misses above remain"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  orfs_write_db $results/5_route.odb
+  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
   exit
 }
 
