@@ -35,10 +35,11 @@ ci:
 clean:
 	rm -rf build/*
 
-# Every level from its RTL to GDS, the hand-off views, a whole sign-off run of
-# each level and the project's own checks on the routed databases. It takes
-# some hours and runs outside CI. Every part runs, and the target fails at the
-# end if any part failed.
+# Every level from its RTL to GDS, then the guard revision's ECO on the routed
+# lane, the hand-off views of both revisions, a whole sign-off run of each
+# level of both revisions and the project's own checks on the routed
+# databases. It takes some hours and runs outside CI. Every part runs, and the
+# target fails at the end if any part failed.
 signoff:
 	$(MAKE) -j 2 lane-final decode-final
 	$(MAKE) abstracts
@@ -47,16 +48,20 @@ signoff:
 	$(MAKE) top-route
 	$(MAKE) top-final
 	@failed=""; \
+	$(MAKE) lane-guard abstracts-guard || failed="$$failed lane-guard"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
-	for level in dtl_lane dtl_decode; do \
+	for level in dtl_lane dtl_decode dtl_lane_guard; do \
 	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
 	done; \
-	for level in dtl_lane dtl_decode; do \
+	for level in dtl_lane dtl_decode dtl_lane_guard; do \
 	  wait -n || failed="$$failed partition-signoff"; \
 	done; \
-	tail -n 5 build/signoff_dtl_lane.log build/signoff_dtl_decode.log; \
-	signoff run signoff/dtl_top.toml -j 8 --out build/signoff/dtl_top || failed="$$failed dtl_top"; \
+	tail -n 5 build/signoff_dtl_lane.log build/signoff_dtl_decode.log build/signoff_dtl_lane_guard.log; \
+	for level in dtl_top dtl_top_guard; do \
+	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
 	$(MAKE) checks CHECK_STAGE=6_final || failed="$$failed checks"; \
+	$(MAKE) checks-guard CHECK_STAGE=6_final || failed="$$failed checks-guard"; \
 	$(MAKE) test-checks CHECK_STAGE=6_final || failed="$$failed test-checks"; \
 	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
 	echo "PASS: signoff"

@@ -29,11 +29,23 @@ run() {
 
 run lock signoff lock
 
-# Start the benches, mutants and coverage of every level beside the flow
+# Patch copies of the RTL and the bench for the guard revision
+run guard_sources make guard-sources
+
+# Start the benches, mutants and coverage of every level beside the flow. The
+# guard revision changes only the lane, so its top runs the bench alone.
 declare -A bench_pid
-for level in dtl_lane dtl_decode dtl_top; do
+declare -A bench_groups=(
+  [dtl_lane]=lock,design,bench,mutants,coverage
+  [dtl_decode]=lock,design,bench,mutants,coverage
+  [dtl_top]=lock,design,bench,mutants,coverage
+  [dtl_lane_guard]=lock,design,bench,mutants,coverage
+  [dtl_top_guard]=lock,design,bench
+)
+bench_levels="dtl_lane dtl_decode dtl_top dtl_lane_guard dtl_top_guard"
+for level in $bench_levels; do
   step "start bench_$level"
-  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 2 \
+  signoff run signoff/$level.toml --only ${bench_groups[$level]} -j 2 \
     --out build/signoff/$level.ci > build/ci/bench_$level.log 2>&1 &
   bench_pid[$level]=$!
 done
@@ -72,7 +84,7 @@ run early_dtl_top signoff run signoff/dtl_top.toml -j 4 --out build/signoff/dtl_
 run bench_lane_pixels make bench-lane-pixels
 
 # Collect the benches and mutants
-for level in dtl_lane dtl_decode dtl_top; do
+for level in $bench_levels; do
   if wait ${bench_pid[$level]}; then
     step "pass bench_$level"
   else

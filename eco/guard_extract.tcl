@@ -1,0 +1,6 @@
+# Parasitics of the ECO lane
+
+read_db $::env(ECO_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)

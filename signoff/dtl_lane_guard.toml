@@ -1,0 +1,81 @@
+# Lane partition sign-off, guard revision
+include = "signoff/dtl_lane.limits.toml"
+name = "dtl_lane_guard"
+design = "designs/dtl_lane_guard.json"
+
+# The netlist is the patched RTL's own synthesis, and the layout is the ECO on
+# the routed base lane
+[files]
+synth = "build/flow/dtl_lane/results/asap7/dtl_lane/guard/1_2_yosys.v"
+odb = "build/flow/dtl_lane/results/asap7/dtl_lane/guard/6_final.odb"
+gds = "build/flow/dtl_lane/results/asap7/dtl_lane/guard/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dtl_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dtl_lane.shift.sdc"]
+
+# Budgets of the partition pins, derived in the physical plan; named entries
+# tighten the general one
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "done_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The staging SRAM stands in the rest of the design, which the bench simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+# Floorplan, pins, clock tree and placement stay as the base lane routed them
+[frozen]
+start = "build/flow/dtl_lane/results/asap7/dtl_lane/base/6_final.odb"
+keep = ["pins", "outline", "clock_tree", "placement"]
+except = [
+  "u_ds_port.lost_bank_q*",
+  "u_ds_port.lost_last_q*",
+]
+reason = "The guard adds two loss flops, which are new sinks of the port registers' clock leaf."
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 150
