@@ -79,9 +79,10 @@ First review
      - One arrival target for every register leaf, about 450 ps within 40 ps,
        and port registers within 30 ps of their mean.
      - flat timing across the hierarchy (``make check-flat-timing``, run
-       top-route-4): every register at 452 ps mean from the port at SS, skew
-       73 ps; its setup and hold misses are open; each level's sign-off
-       clocks check passes
+       top-route-9): setup and hold met at SS and FF, every register at
+       452.0 ps mean from the port at SS, skew 83.7 ps; the top's own
+       sign-off clocks check is open (port registers 1 to 3 ps over at TT
+       and FF, signoff/pending)
    * - R8
      - At 5 or 7 pixels a lane the throughput limit has no spare cycle and
        pixel pairs split.
@@ -101,7 +102,10 @@ First review
      - A 700 ps stage budget ignored skew and clock derates.
      - medium
      - Stage budgets of 600, 460, 440 and 520 ps.
-     - placed timing at the slow corner (run records)
+     - routed sign-off of each level at SS with the tree, 5% derates and
+       30 ps of uncertainty (runs partitions-route-4: lane +19.5 ps, decode
+       +13.1 ps), and flat timing across the hierarchy with every level's
+       extracted wires (run top-route-9: +1.0 ps at SS)
 
 Second review
 -------------
