@@ -305,10 +305,11 @@ These figures are estimates:
 Open items
 ----------
 
-As of commit f717417, the base revision is not signed off. Both partitions
-pass their whole sign-off runs, and the top's run (top-route-5) fails on one
-item. Flat timing across the hierarchy, which sign-off does not judge, misses
-setup. The guard revision has no sign-off run yet.
+As of commit ``d7f0eda`` (run top-route-9), the base revision is not signed off. Both partitions
+pass their whole sign-off runs (run partitions-route-4), flat timing across
+the hierarchy meets setup and hold at both corners, and the top's run
+(top-route-9) misses three items by small amounts. The guard revision's lane
+passes its whole sign-off run, and the guard top has had no run.
 
 .. list-table::
    :header-rows: 1
@@ -316,17 +317,19 @@ setup. The guard revision has no sign-off run yet.
    * - Item
      - Level
      - Figure
-   * - slew on ``u_lane3/scan_in[0]``, a scan net that crosses the channel on
-       M2
+   * - hold on one cfg_clk path from ``scan_in[0]``
      - ``dtl_top``
-     - 291 ps against 200 ps at SS
-   * - flat setup on the decode partition's AXI4 inputs
-     - all levels
-     - -17.8 ps at SS, hold met
+     - -1.4 ps at SS, -2.4 ps at TT, FF met
+   * - spread of the top's port registers around their mean
+     - ``dtl_top``
+     - 47.4 ps at FF and 45.4 ps at TT against 44.45 ps
+   * - static drop on VDD
+     - ``dtl_top``
+     - 1.09% against 1% (estimate)
    * - DRC of the top on a sample of its windows
      - ``dtl_top``
      - 185 of 925 windows
-   * - sign-off of the guard lane and of the top with it
+   * - sign-off of the top with the guard lane
      - guard revision
      - not run
 

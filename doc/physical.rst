@@ -1510,18 +1510,17 @@ cell to add, so the lanes' own hold repair at their input pins must cover it.
 Open items
 ~~~~~~~~~~
 
-* One scan net of the top, from ``place2718`` to lane 3's ``scan_in[0]``,
-  reaches 291 ps of slew against 200 ps (run top-route-5). The router took
-  138 um of it on M2 in the channel, where global routing had planned upper
-  layers.
-* Flat timing misses setup by 17.8 ps on the decode partition's AXI4 inputs,
-  for the clock derates between a reference register in a lane and the
-  decode partition's registers (run top-route-5).
-* Run top-route-6 fixed both with a wider AXI4 input budget and repeaters on
-  every net over 120 um, but the rebuilt top then missed hold by 3.4 ps on 67
-  depth/stencil inputs and the clock slew limit at TT. These last few ps call
-  for a repair stage on the routed database. A first one, as a hook after
-  detailed routing, buffered the scan net, but the detailed router then broke
-  409 other nets and crashed (run top-route-6).
-* Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.
+These figures come from run top-route-9, whose settings the flow keeps.
 
+* Hold misses by 1.4 ps at SS and 2.4 ps at TT on one cfg_clk path from
+  ``scan_in[0]``. The cfg_clk paths get hold repair only after the tree, with
+  one corner loaded at a time at SS and FF, and no later repair sees them.
+* Five to seven of the top's port registers lie up to 47.4 ps from their
+  mean at TT and FF, against sign-off's 44.45 ps, on a leaf of 24 registers
+  over 51 um.
+* The static drop on VDD is 1.09% against 1% in one channel row of clock
+  buffers (estimate).
+* The repair stage stops in the resizer (RSZ-0074) when it repairs setup on
+  the routed top, so it repairs setup only where sign-off misses it (run
+  top-route-10).
+* Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.

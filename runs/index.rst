@@ -182,6 +182,33 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (router); 7,949 in sign-off's routing check
      - clocks, routing and lvs failed
+   * - top-route-9
+     - ``dtl_top``
+     - routed, GDS, sign-off, flat timing (PASS)
+     - +34.9; flat +1.0
+     - 0
+     - -2.4 (TT, one cfg_clk path); flat +3.0 (SS), +6.0 (FF)
+     - 0
+     - 0
+     - 26 groups pass; slack, clocks (port skew), ir 1.09% open
+   * - top-route-10
+     - ``dtl_top``
+     - routed, GDS, flat timing; set aside
+     - flat -27.9
+     - not measured
+     - flat +0.4 (SS)
+     - 0
+     - 0 (router)
+     - flat skew 108.6 ps; repair stage stopped (RSZ-0074)
+   * - lane-guard-1
+     - ``dtl_lane`` (guard)
+     - ECO on the routed lane, GDS, whole sign-off (PASS)
+     - +19.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 20 cells added, 0 moved; 3,862.9 um2
 
 Records
 -------
@@ -206,3 +233,6 @@ Records
    partitions-route-4
    top-route-7
    top-route-8
+   top-route-9
+   top-route-10
+   lane-guard-1

@@ -29,20 +29,36 @@ dtl_lane,setup_slack_ns,0.019473
 dtl_lane,synth_cells,23020
 dtl_lane,timed_endpoints,17784
 dtl_lane,wire_length_um,150700
+dtl_lane_guard,bench_ds_read_latency,4
+dtl_lane_guard,bench_lane_pixels,8
+dtl_lane_guard,bench_plane_tile_cycles,32
+dtl_lane_guard,cell_area_um2,3862.85
+dtl_lane_guard,core_area_um2,10905.2
+dtl_lane_guard,die_area_um2,11379.1
+dtl_lane_guard,eco_cells,20
+dtl_lane_guard,excepted_endpoints,0
+dtl_lane_guard,exceptions,2
+dtl_lane_guard,hold_slack_ns,0.005489
+dtl_lane_guard,period_ns,0.889
+dtl_lane_guard,power_mw,52.4575
+dtl_lane_guard,setup_slack_ns,0.019494
+dtl_lane_guard,synth_cells,23108
+dtl_lane_guard,timed_endpoints,17792
+dtl_lane_guard,wire_length_um,150909
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
-dtl_top,cell_area_um2,560.455
+dtl_top,cell_area_um2,513.508
 dtl_top,core_area_um2,91157.4
 dtl_top,die_area_um2,91157.4
 dtl_top,excepted_endpoints,8
 dtl_top,exceptions,5
-dtl_top,hold_slack_ns,0.001433
+dtl_top,hold_slack_ns,-0.002418
 dtl_top,max_delays_ns,10.889
 dtl_top,period_ns,0.889
 dtl_top,plane_tile_pixel_cycles,256
-dtl_top,power_mw,236.439
-dtl_top,setup_slack_ns,0.028629
+dtl_top,power_mw,236.121
+dtl_top,setup_slack_ns,0.034889
 dtl_top,synth_cells,1534
 dtl_top,timed_endpoints,5806
-dtl_top,wire_length_um,70837.8
+dtl_top,wire_length_um,69451.1

@@ -73,10 +73,9 @@ export CTS_CLUSTER_DIAMETER = 20
 # against sign-off's 60 ps (run top-route-8)
 export CTS_CLUSTER_SIZE = 12
 export CTS_BUF_DISTANCE = 40
-# A leaf of 24 registers over 51 um held the top port register that arrived
-# 45 ps after the port registers' mean at TT (run top-route-9), against
-# sign-off's 44 ps
-export DTL_CLOCK_LEAF_REACH = 30
+# At 30 um the split also cut the tree's upper nets, and flat skew rose to
+# 108.6 ps (run top-route-10)
+export DTL_CLOCK_LEAF_REACH = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
 # Layer on which the tree, the clock hook and the cfg_clk hold sessions
@@ -100,10 +99,6 @@ export SETUP_SLACK_MARGIN = 40
 # divider at the fast corner as well, which shows about 300 ps of false hold
 # misses on paths into cfg_clk registers and hides real ones out of them.
 export DTL_HOLD_APART = cfg_clk
-# Hold margin of those sessions, in ps. No later repair sees the cfg_clk paths,
-# and from the tree to sign-off scan_in[0] to a cfg_clk register lost 16 ps
-# of the general 15 ps margin (run top-route-9).
-export DTL_HOLD_APART_MARGIN = 25
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing: slew, setup and hold repair on global routing in a hook of its

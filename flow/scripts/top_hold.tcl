@@ -21,7 +21,6 @@ puts [format "Before hold repair at the %s corner: hold WNS %.1f ps, %d endpoint
 # and at the fast corner then, where it cannot, and where those paths have
 # most of a cfg_clk period to spare.
 set_dont_use $::env(DONT_USE_CELLS)
-set ::env(HOLD_SLACK_MARGIN) $::env(DTL_HOLD_APART_MARGIN)
 repair_timing_helper -hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
