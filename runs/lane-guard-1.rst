@@ -85,7 +85,16 @@ Results
 with the two new flops listed under ``except``, and the project's scan shift
 check passes through both chains of the guard lane.
 
-Not checked in this run: the guard revision's top (``signoff/dtl_top_guard.toml``)
-and flat timing with the guard lane, since the base top is not signed off
-yet. The script's timing repair round has not run in its final form, because
-no run needed it.
+With the guard lane under the routed top of run top-route-9, the project's
+checks of the guard revision (``make checks-guard``) passed: flat timing at
++0.9 ps of setup and +3.0 ps of hold at SS and +6.0 ps of hold at FF, the
+four-state runs, scan shift, SLVT share (6.4%) and utilization (46.2%)::
+
+    slow  func      0.9     3.0 | core_clk  19644  452.1  402.6  486.4   83.7 | cfg_clk      45  457.6  455.8  458.7    2.9
+    fast  func    170.3     6.0 | core_clk  19644  296.6  254.5  339.4   84.9 | cfg_clk      45  276.3  274.3  277.4    3.1
+    PASS: checks-guard
+
+Not checked in this run: the whole sign-off of the guard revision's top
+(``signoff/dtl_top_guard.toml``), since the base top is not signed off yet.
+The script's timing repair round has not run in its final form, because no
+run needed it.

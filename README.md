@@ -9,25 +9,29 @@ ASAP7 at 1.125 GHz in three levels: the top (`dtl_top`), one decode partition
 (`dtl_decode`, two 256x128 staging SRAMs) and four copies of one lane
 partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
-![Placed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_placed.png)
+![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Placed top (run top-route-4), drawn from the placed top and partition
-databases by `make picture`: SRAMs in brown, standard cells in blue, with the
-port buffers in the strips along the north and south edges.*
+*Routed top (run top-route-9), drawn from the routed top and partition
+databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
+taps left out), with the port buffers in the strips along the north and south
+edges.*
 
-**Status: not signed off.** Every level is routed, with GDS (runs
-partitions-route-3 and top-route-5). Both partitions give SIGNOFF PASS in a
-whole sign-off run. The top's whole run passes 28 groups, its new power grid
-included (static drop 0.82%, no drc marker outside the stock rules), and
-fails `electrical` on one pin: a scan net to lane 3 reaches 291 ps of slew
-against 200 ps. Flat timing across the hierarchy misses setup by 17.8 ps on
-the decode partition's AXI4 inputs and meets hold. `make signoff` has run end
-to end from a fresh clone (run make-signoff-1, 105 minutes) with the same
-figures. The open items and their figures are listed in `signoff/pending`.
+**Status: not signed off.** Both partitions give SIGNOFF PASS in a whole
+sign-off run (run partitions-route-4, commit `7eae7c1`). Flat timing across
+the hierarchy meets setup and hold at both corners (run top-route-9, commit
+`d7f0eda`, whose settings the flow keeps). The top's whole run passes 26
+groups, `drc`, `lvs`, `routing` and `electrical` among them, and misses three
+by a few ps or tenths of a percent: hold on one cfg_clk path (-2.4 ps at TT),
+the spread of the top's port registers (1 to 3 ps over at TT and FF) and the
+static drop on VDD (1.09%). The guard revision's lane gives SIGNOFF PASS (the
+ECO adds 20 cells and is proved equivalent to the patched RTL, commit
+`1ff0511`), and the guard top has had no sign-off run. `make signoff` has not
+been run from a fresh clone on these commits, so no release is named. The
+open items and their figures are listed in `signoff/pending`.
 
-**RTL freeze.** The RTL and the bench are frozen at commit `d2018c9`. A later
-RTL change needs a reason from a report, a review finding or a failing test,
-and is named in its commit.
+**RTL freeze.** The base revision's RTL and bench are frozen at commit
+`d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
+that make applies to a copy.
 
 ## Targets and results
 
@@ -39,23 +43,25 @@ together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +38.1 / +27.0 / +28.6 ps (sign-off); flat -17.8 ps | partitions-route-3, top-route-5 |
-| `cfg_clk` setup | 1778 ps | within the top's +28.6 ps (sign-off) | top-route-5 |
-| Hold, every corner | >= 0 | lane +6.8 ps, decode +9.8 ps, top +1.4 ps at FF (sign-off); flat +1.5 ps at SS | partitions-route-3, top-route-5 |
-| Depth/stencil read latency | at most 5 cycles | 4 cycles | bench `workload` |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +19.5 / +13.1 / +34.9 ps (sign-off); flat +1.0 ps | partitions-route-4, top-route-9 |
+| `cfg_clk` setup | 1778 ps | within the top's +34.9 ps (sign-off) | top-route-9 |
+| Hold, every corner | >= 0 | lane +5.5 ps, decode +3.6 ps (sign-off); top -1.4 ps at SS and -2.4 ps at TT on one cfg_clk path, FF met (open); flat +3.0 ps at SS, +6.0 ps at FF | partitions-route-4, top-route-9 |
+| Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | bench `workload`, guard bench |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 454.9 ps, cfg_clk 453.8 ps from the core_clk port at SS (flat) | top-route-5 |
-| Skew | 100 ps, 80 ps in a partition | 80.6 ps at SS, 78.5 ps at FF across the design (flat); every level passes sign-off's clocks check | top-route-5 |
-| SLVT share | at most 32% of cells | lane 6.5%, decode 4.6%, top 8.1% on the routed levels (`make check-slvt`) | make-signoff-1 |
-| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-5 |
-| Utilization on the routed database | lanes 46%, decode 52% | 46.0%, 52.3% (`make check-utilization`) | make-signoff-1 |
-| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-1 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-3, top-route-5 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.6%, decode 0.4%; top 0.82% on VDD and VSS (estimates: each bank counts its Liberty power plus 3 mW) | partitions-route-2, top-route-5 |
-| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 134,826 on the routed levels (4 x 28,526 + 15,808 + 4,914, as `make check-slvt` counts them) | placement runs, make-signoff-1 |
-| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-3, top-route-5 |
-| Slew, capacitance, fanout | the limits of the kit and constraints | partitions pass; top: one pin over, `u_lane3/scan_in[0]` at 291 ps against 200 ps, open | partitions-route-3, top-route-5 |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 452.0 ps, cfg_clk 457.6 ps from the core_clk port at SS (flat) | top-route-9 |
+| Skew | 100 ps, 80 ps in a partition | 83.7 ps at SS, 84.8 ps at FF across the design (flat); the partitions pass sign-off's clocks check, and the top's port registers lie 45.4 ps (TT) and 47.4 ps (FF) from their mean against 44.45 ps (open) | top-route-9 |
+| SLVT share | at most 32% of cells | lane 6.4% (guard lane 6.4%), decode 4.4%, top 10.7% on the routed levels (`make check-slvt`) | top-route-9, lane-guard-1 |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-9 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.2% (guard lane 46.2%), 52.4% (`make check-utilization`) | partitions-route-4, lane-guard-1 |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | top-route-9 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-4, top-route-9 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.55%, decode 0.26%; top 1.09% on VDD (open), VSS within 1% (estimates: each bank counts its Liberty power plus 3 mW) | partitions-route-4, top-route-9 |
+| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 135,634 on the routed levels (4 x 28,842 + 16,079 + 4,187, as `make check-slvt` counts them) | placement runs, top-route-9 |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-4, top-route-9 |
+| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | partitions-route-4, top-route-9 |
+| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | 20 cells added, 0 moved; the guard lane gives SIGNOFF PASS (+19.5 ps, hold +5.5 ps) | lane-guard-1 |
+| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +1.0 ps setup, +3.0 ps hold; guard: flat +0.9 ps, +3.0 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | top-route-9, lane-guard-1 |
 
 ## Using the repository
 
@@ -71,7 +77,10 @@ protocol models (`apt-get install rumur`).
 | `make final` | both partitions to GDS |
 | `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
-| `make signoff` | every level from its RTL to GDS, the hand-off views, a whole sign-off run of each level and the project's own checks; some hours, outside CI |
+| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a whole sign-off run of each level of both revisions and the project's own checks; some hours, outside CI |
+| `make guard-sources` | copies of the RTL and the bench with the guard revision's patches (`eco/guard/`) applied |
+| `make lane-guard`, `make abstracts-guard` | the guard ECO on the routed base lane (`eco/guard_eco.tcl`), and the guard lane's views |
+| `make checks-guard` | the project's own checks on the guard revision |
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
 | `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, utilization, outline and channels, flat timing across the hierarchy), and each check on its failing case |
@@ -79,7 +88,8 @@ protocol models (`apt-get install rumur`).
 | `make picture` | the layout picture above |
 | `signoff run signoff/dtl_lane.toml --only bench --out build/signoff/lane.bench` | one sign-off group of one level |
 
-`make ci` checks the locked limits, runs the bench and mutants at every level,
+`make ci` checks the locked limits, runs the bench and mutants at every level
+and on the guard revision's lane (and the bench of its top),
 takes the lane through global placement with its placement gate and the
 floorplan check (and the check's failing case), places the decode partition,
 writes the partition views, synthesizes the top, and runs `signoff run
@@ -97,4 +107,5 @@ writes the partition views, synthesizes the top, and runs `signoff run
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/` | CI, the floorplan check and the layout picture |
+| `eco/` | the guard revision: RTL and bench patches, the ECO script and its make rules |
 | `tests/cases/` | inputs that the project's own checks are tested on |
