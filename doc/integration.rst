@@ -309,7 +309,8 @@ As of commit ``d7f0eda`` (run top-route-9), the base revision is not signed off.
 pass their whole sign-off runs (run partitions-route-4), flat timing across
 the hierarchy meets setup and hold at both corners, and the top's run
 (top-route-9) misses three items by small amounts. The guard revision's lane
-passes its whole sign-off run, and the guard top has had no run.
+passes its whole sign-off run, and the guard top's timing groups give the
+base top's figures.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,7 @@ passes its whole sign-off run, and the guard top has had no run.
    * - DRC of the top on a sample of its windows
      - ``dtl_top``
      - 185 of 925 windows
-   * - sign-off of the top with the guard lane
+   * - whole sign-off of the top with the guard lane (ir, drc, lvs)
      - guard revision
      - not run
 

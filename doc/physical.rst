@@ -407,15 +407,20 @@ lane kept 6.8 ps at its own sign-off.
      - Kept at sign-off
    * - ``dtl_lane``, ``dtl_decode``
      - 15, and 35 at the pins
-     - see the run table (run partitions-route-4)
+     - +5.5 ps and +3.6 ps inside the partitions (run partitions-route-4);
+       at the pins in flat timing at FF, +16.1 ps on ``ds_`` inputs and
+       +14.9 ps on ``axi_`` inputs (run top-route-9)
    * - ``dtl_top``
-     - 15
-     - see the run table (run top-route-7)
+     - 15, and 15 on the cfg_clk paths in their own sessions
+     - +6.0 ps at FF in flat timing; -2.4 ps at TT on one cfg_clk path in
+       the top's own sign-off, open (run top-route-9)
 
 The guard revision's ECO adds its cells at the lane's depth/stencil port and
 re-routes the nets that it touches, among them some ``ds_req_*`` inputs. A
 re-routed net of a few um moves a pin's hold by a few ps at FF, which the
-35 ps that the flow leaves at the pins covers.
+35 ps that the flow leaves at the pins covers. In run lane-guard-1 the ECO
+routed 77 nets again, and the lane's hold (+5.5 ps) and flat hold with the
+guard lane (+6.0 ps at FF) did not change.
 
 Synthesis and Vt
 ----------------

@@ -94,7 +94,16 @@ four-state runs, scan shift, SLVT share (6.4%) and utilization (46.2%)::
     fast  func    170.3     6.0 | core_clk  19644  296.6  254.5  339.4   84.9 | cfg_clk      45  276.3  274.3  277.4    3.1
     PASS: checks-guard
 
-Not checked in this run: the whole sign-off of the guard revision's top
-(``signoff/dtl_top_guard.toml``), since the base top is not signed off yet.
+A sign-off run of the guard top's timing groups (``signoff/dtl_top_guard.toml``,
+the routed top with the guard lane's views) gave the base top's figures:
+setup +34.9 ps, ``electrical`` passes, and the same hold miss on one cfg_clk
+path and the same port register spread as in run top-route-9::
+
+    FAIL  slack        26 of 30 items passed, 23 s
+    FAIL  clocks       14 of 16 items passed, 51 s
+    figures: period_ns=0.889 setup_slack_ns=0.034889 hold_slack_ns=-0.002418 timed_endpoints=5806
+
+Not checked in this run: the guard top's whole sign-off run, with ir, drc and
+lvs on the guard-merged GDS that ``make handoff`` writes.
 The script's timing repair round has not run in its final form, because no
 run needed it.

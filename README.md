@@ -25,7 +25,8 @@ by a few ps or tenths of a percent: hold on one cfg_clk path (-2.4 ps at TT),
 the spread of the top's port registers (1 to 3 ps over at TT and FF) and the
 static drop on VDD (1.09%). The guard revision's lane gives SIGNOFF PASS (the
 ECO adds 20 cells and is proved equivalent to the patched RTL, commit
-`1ff0511`), and the guard top has had no sign-off run. `make signoff` has not
+`1ff0511`), and the guard top's timing groups give the base top's figures;
+its whole sign-off run is still to be made. `make signoff` has not
 been run from a fresh clone on these commits, so no release is named. The
 open items and their figures are listed in `signoff/pending`.
 
