@@ -152,6 +152,45 @@ variant without the older loss bit (``bank_arbiter_guard_short``) must fail,
 and ``make model-failures`` checks that it reports a low ready in the wrong
 cycle.
 
+Guard revision
+--------------
+
+The guard revision's bench is the same bench with ``GUARD`` set in the
+reference model (``eco/guard/bench.patch``, applied to a copy by ``make
+guard-sources``). With the switch off, the bench behaves exactly as the base
+bench. Sign-off allows twelve runs, so the new tests ride in the runs of the
+base tests that they extend (``+test=ds_port,guard_four,guard_three,arbiter_guard_short``,
+``+test=core_reset,guard_reset``, ``+test=ds_saturate,guard_saturate,arbiter_base_write``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``guard_four``
+     - four accepted writes, then ready low in exactly the cycle that the
+       specification gives, whatever comes next; twelve writes drop it at the
+       4th, 9th and 14th cycle
+   * - ``guard_three``
+     - three writes alone, after a gap or after a read, never drop ready
+   * - ``guard_reset``
+     - a core reset 5 to 9 cycles after a drop clears the loss history, and
+       writes from the first ready cycle after it are taken without a drop
+   * - ``guard_saturate``
+     - reads every cycle drop nothing, writes every cycle during residual and
+       raw tiles let every fill complete, and during plane-mask tiles ready is
+       low once in every five cycles
+   * - ``arbiter_base_write``, ``arbiter_guard_short``
+     - the two counterexamples of the arbitration model
+
+On the patched RTL every run passes, and the mutants of the guard lane are
+caught as at the base lane (29 of 30 drawn, 19 of 20 control, in CI). Each new
+test fails on the base RTL, except ``arbiter_guard_short``, which passes
+there by design and fails on the mutants that drop ready early. In residual
+and raw tiles the bench holds the port to the rules that the port alone
+shows (each low cycle after four accepted writes, never two in five), since
+the specification fixes the loader's banks only for plane-mask tiles.
+
 Mutants and coverage
 --------------------
 
