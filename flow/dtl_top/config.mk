@@ -76,6 +76,11 @@ export CTS_BUF_DISTANCE = 40
 # At 30 um the split also cut the tree's upper nets, and flat skew rose to
 # 108.6 ps (run top-route-10)
 export DTL_CLOCK_LEAF_REACH = 40
+# A last-level leaf of more than CTS_CLUSTER_SIZE registers over more than
+# this half perimeter, in um, is split into equal runs. Compact leaves of 13
+# to 16 gated link and cfg_clk registers lie within 12 um; the four leaves of
+# 16 to 24 top registers over 18 to 40 um arrived late (run top-route-9).
+export DTL_CLOCK_LEAF_SPAN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
 # Layer on which the tree, the clock hook and the cfg_clk hold sessions
@@ -100,6 +105,12 @@ export SETUP_SLACK_MARGIN = 40
 # misses on paths into cfg_clk registers and hides real ones out of them.
 export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
+# Hold margin of the repair sessions on the routed top with one corner each
+# (top_route_repair.tcl). The typical corner, which no session times, read
+# 1.0 ps below the slow one on the one cfg_clk path that missed (run
+# top-route-9), and the stage's extraction read setup 6 ps away from
+# sign-off's.
+export DTL_ROUTED_HOLD_MARGIN = 5
 
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the

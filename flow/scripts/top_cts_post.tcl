@@ -353,6 +353,93 @@ foreach net [$block getNets] {
   puts "Split clock leaf [$net getName], [llength $loads] loads, into [llength $clusters] clusters"
 }
 
+# Split each last-level leaf that drives more registers than CTS_CLUSTER_SIZE
+# over more than DTL_CLOCK_LEAF_SPAN um (half perimeter of its loads). The
+# tree builder left four such leaves of 16 to 24 registers over 18 to 40 um;
+# their registers arrived 33 to 51 ps after the port registers' mean at TT,
+# and one leaf of 24 (slew 45 ps, 14 ps of wire at its far register) held
+# the port registers' spread 0.9 ps over sign-off's limit (run top-route-9).
+# Only nets whose every load is a register are split, so the
+# upper levels of the tree stay as built (run top-route-10 split those and
+# lost the tree's balance). The loads are taken in order along the longer
+# side of their box, in equal runs, and each run but the one nearest the
+# leaf buffer gets a copy of it at its centre, on the same input net.
+set leaf_size $::env(CTS_CLUSTER_SIZE)
+set leaf_span [ord::microns_to_dbu $::env(DTL_CLOCK_LEAF_SPAN)]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set last_level 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      set last_level 0
+      break
+    }
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {!$last_level || [llength $loads] <= $leaf_size} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set count [expr {([llength $loads] + $leaf_size - 1) / $leaf_size}]
+  set ordered [lsort -integer -index $axis $loads]
+  set clusters {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * [llength $ordered] / $count}]
+    set last [expr {($index + 1) * [llength $ordered] / $count - 1}]
+    lappend clusters [lrange $ordered $first $last]
+  }
+  lassign [box_centre [$leaf getBBox]] leaf_x leaf_y
+  set centres {}
+  set nearest 0
+  set best ""
+  foreach cluster $clusters index [lsearch -all $clusters *] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+    lappend centres [list $x $y]
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  set input [[$leaf findITerm A] getNet]
+  foreach cluster $clusters centre $centres index [lsearch -all $clusters *] {
+    if {$index == $nearest} {
+      continue
+    }
+    set copy_net [add_clock_net "clock_leaf_split_$split_index"]
+    foreach load $cluster {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    add_buffer [$leaf getMaster] "clock_leaf_split_buffer_$split_index" $input $copy_net {*}$centre
+    incr split_index
+  }
+  puts [format "Split clock leaf %s, %d registers over %.1f um, into %d runs" [$net getName] \
+    [llength $loads] [expr {($width + $height) / double($dbu)}] $count]
+}
+
 # Root buffer inside the core by the core_clk port, driving every group
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
@@ -425,6 +512,121 @@ dict for {name iterm} $partitions {
 # Delay stages of every group, once every line loads the root buffer
 foreach group $groups {
   delay_group {*}$group
+}
+
+# Balance the top's port registers. Sign-off holds the core_clk registers on
+# the top's port paths within 5% of the period of their mean at every corner.
+# Most of them are the command queue's entries behind their clock gates, and
+# the tree builder brought the ungated ones (scoreboard, queue control) about
+# 50 ps later, 53 ps from the mean at sign-off after the leaves were split
+# (run top-route-11). Each clock gate whose port registers arrive on average
+# more than half a stage before the ungated port registers gets delay stages
+# ahead of its clock pin, as many as a trial stage says.
+proc port_register_gates {} {
+  set registers [dict create]
+  set inputs [lmap port [all_inputs] {
+    if {[regexp {clk|rst|scan} [get_full_name $port]]} continue
+    set port
+  }]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] ni {SE SI}} {
+      dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  set outputs [lmap port [all_outputs] {
+    if {[regexp {scan} [get_full_name $port]]} continue
+    set port
+  }]
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  # Each register's clock gate, found through the buffers above its clock pin
+  set gates [dict create]
+  foreach inst [dict keys $registers] {
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set gate ""
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$driver getName]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict lappend gates $gate [$inst getName]
+  }
+  return $gates
+}
+
+# Mean core_clk arrival at the slow and the fast corner of the clock pins of
+# a list of registers, in ps. Registers on cfg_clk have none and count not.
+proc pins_mean {pins} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set wanted [dict create]
+  foreach pin $pins {
+    dict set wanted $pin 1
+  }
+  set sums {0 0}
+  set count 0
+  dict for {pin corners} $latencies {
+    if {[dict exists $wanted [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      set sums [list [expr {[lindex $sums 0] + [dict get $corners slow]}] \
+        [expr {[lindex $sums 1] + [dict get $corners fast]}]]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "No core_clk arrival at [lindex $pins 0] and the rest"
+  }
+  lmap sum $sums {sta::time_sta_ui [expr {$sum / $count}]}
+}
+
+set port_gates [port_register_gates]
+dict for {gate pins} $port_gates {
+  puts [format "Port registers behind %s: %d, from %s" [expr {$gate eq "" ? "no clock gate" : $gate}] [llength $pins] [lindex $pins 0]]
+}
+if {![dict exists $port_gates ""]} {
+  error "No ungated port register of core_clk"
+}
+lassign [pins_mean [dict get $port_gates ""]] ungated_slow ungated_fast
+set balance_master [lindex $::delay_masters end]
+dict for {gate pins} $port_gates {
+  if {$gate eq ""} {
+    continue
+  }
+  set gate_inst [$block findInst $gate]
+  set gate_clock [$gate_inst findITerm CLK]
+  set input [$gate_clock getNet]
+  lassign [box_centre [$gate_inst getBBox]] gate_x gate_y
+  # The divider's gate clocks cfg_clk's registers, which this leaves alone
+  if {[catch {pins_mean $pins} means]} {
+    puts "Port registers behind $gate: not on core_clk"
+    continue
+  }
+  lassign $means slow fast
+  set trial_name "clock_port_trial"
+  add_stage $balance_master $trial_name $input [list $gate_clock] $gate_x $gate_y
+  lassign [pins_mean $pins] trial_slow trial_fast
+  remove_stage $trial_name $input [list $gate_clock]
+  set step [expr {$trial_slow - $slow}]
+  set count [expr {max(0, round(($ungated_slow - $slow) / $step))}]
+  set name [regsub -all {[^A-Za-z0-9]} $gate _]
+  for {set index 1} {$index <= $count} {incr index} {
+    set input [add_stage $balance_master "clock_port_delay_${name}_$index" $input [list $gate_clock] $gate_x $gate_y]
+  }
+  lassign [pins_mean $pins] after_slow after_fast
+  puts [format "Port registers behind %s: %d, %.1f and %.1f ps against %.1f and %.1f ungated; %d stages, then %.1f and %.1f ps" \
+    $gate [llength $pins] $slow $fast $ungated_slow $ungated_fast $count $after_slow $after_fast]
 }
 
 # SRAM hanging in cts_post.tcl has nothing to do at the top

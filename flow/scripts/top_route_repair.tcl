@@ -1,11 +1,40 @@
 # Repair on the routed top
+#
+# The stage runs three times. The first session loads both corners, reads the
+# filled database and repairs electrical limits, setup and hold but on the
+# cfg_clk paths. Two more sessions then load one corner each, slow and then
+# fast, read the first one's database and repair hold on every path, the
+# cfg_clk paths among them, which only a session with one corner times right.
+# Before the tree, the cfg_clk hold sessions time those paths on placement
+# estimates, which put one of them 39 ps above sign-off's figure at SS (run
+# top-route-9: +37.4 ps there, -1.4 ps at sign-off). Each session copies its
+# input when nothing misses.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set input $::env(DTL_REPAIR_INPUT)
+if {[llength $::env(CORNERS)] == 1} {
+  # One corner: the committed constraints as sign-off reads them, with the
+  # port budgets at this corner's mean arrival
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$input.odb
+  set ::clock_tree_built 1
+  source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  load_design $input.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-set apart [all_registers -clock $::env(DTL_HOLD_APART)]
+set scenes [sta::scenes]
+set one_corner [expr {[llength $scenes] == 1}]
+set setup_scene [expr {$one_corner ? [lindex $scenes 0] : "slow"}]
+set hold_scene [expr {$one_corner ? [lindex $scenes 0] : "fast"}]
+set apart [expr {$one_corner ? {} : [all_registers -clock $::env(DTL_HOLD_APART)]}]
 
 # Extract the routed wires as sign-off does (OpenRCX, the platform's rules),
 # one SPEF for both corners. Extraction rewrites the wires of the session's
@@ -15,7 +44,7 @@ set apart [all_registers -clock $::env(DTL_HOLD_APART)]
 proc extract_routed {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
+  foreach corner $::scenes {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
@@ -24,13 +53,17 @@ proc extract_routed {name} {
 # both corners loaded, cfg_clk takes the slow latency up to its gate at FF and
 # the fast one at SS, so those paths are judged by sign-off, one corner a session.
 proc leave_out_apart {apart} {
-  set_false_path -to $apart
-  set_false_path -from $apart
+  if {[llength $apart]} {
+    set_false_path -to $apart
+    set_false_path -from $apart
+  }
 }
 
 proc take_in_apart {apart} {
-  unset_path_exceptions -to $apart
-  unset_path_exceptions -from $apart
+  if {[llength $apart]} {
+    unset_path_exceptions -to $apart
+    unset_path_exceptions -from $apart
+  }
 }
 
 # Report the figures that the repair works on. Fanout is left to sign-off,
@@ -38,29 +71,37 @@ proc take_in_apart {apart} {
 proc repair_figures {stage apart} {
   leave_out_apart $apart
   set figures [dict create \
-    setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+    setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::setup_scene] max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::hold_scene] min]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
   take_in_apart $apart
-  puts [format "Routed top %s repair: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew and %d capacitance violations" \
-    $stage [dict get $figures setup] [dict get $figures hold] [dict get $figures slew] \
+  puts [format "Routed top %s repair: setup WNS %.1f ps (%s), hold WNS %.1f ps (%s%s), %d slew and %d capacitance violations" \
+    $stage [dict get $figures setup] $::setup_scene [dict get $figures hold] $::hold_scene \
+    [expr {[llength $apart] ? ", cfg_clk paths left out" : ""}] [dict get $figures slew] \
     [dict get $figures capacitance]]
   return $figures
 }
 
 define_process_corner -ext_model_index 0 X
-extract_routed 5_4_route_before
+set stem [expr {$one_corner ? "5_4_route_$hold_scene" : "5_4_route"}]
+extract_routed ${stem}_before
 set before [repair_figures before $apart]
 
 # Keep the routed database as it is when nothing misses. Setup is repaired to
 # sign-off's limit only. Held to the flow's 40 ps margin, the repair stopped on
 # a net that its global route did not join (RSZ-0074, run top-route-10).
+# The sessions of one corner repair hold to DTL_ROUTED_HOLD_MARGIN ps, which
+# covers the typical corner, where no session times, and the difference
+# between this extraction and sign-off's.
 set setup_margin 0
-if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= 0
+set hold_margin [expr {$one_corner ? $::env(DTL_ROUTED_HOLD_MARGIN) : 0}]
+if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin
     && [dict get $before slew] + [dict get $before capacitance] == 0} {
   puts "Routed top: nothing to repair"
-  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+  if {$input ne "5_route"} {
+    file copy -force $results/$input.odb $results/5_route.odb
+  }
   exit
 }
 
@@ -77,11 +118,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
-repair_design -verbose -slew_margin 0 -cap_margin 0 -max_wire_length $::env(DTL_MAX_WIRE_LENGTH)
-leave_out_apart $apart
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin 2 -verbose
-take_in_apart $apart
+if {$one_corner} {
+  repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -verbose
+} else {
+  repair_design -verbose -slew_margin 0 -cap_margin 0 -max_wire_length $::env(DTL_MAX_WIRE_LENGTH)
+  leave_out_apart $apart
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin 2 -verbose
+  take_in_apart $apart
+}
 
 # Legalize only the new and resized cells
 set locked {}
@@ -120,7 +165,9 @@ puts "Repair on the routed top: $moved new or moved cells, [dict size $changed] 
 # clock net, which repair_design leaves alone
 if {$moved == 0} {
   puts "Routed top: the repair changed nothing, the misses above remain"
-  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+  if {$input ne "5_route"} {
+    file copy -force $results/$input.odb $results/5_route.odb
+  }
   exit
 }
 
@@ -140,12 +187,12 @@ foreach net [$block getNets] {
   }
 }
 puts "Dropped the wires of $dropped nets"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
-  -output_maze $results/5_4_maze.log -verbose 1 -drc_report_iter_step 5
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_repair_drc.rpt \
+  -output_maze $results/${stem}_maze.log -verbose 1 -drc_report_iter_step 5
 if {![design_is_routed]} {
   error "The repaired top has unrouted nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_repair_antennas.log
 
 # Fill and join the supplies
 filler_placement $::env(FILL_CELLS)
@@ -153,5 +200,5 @@ check_placement
 global_connect
 
 orfs_write_db $results/5_route.odb
-extract_routed 5_4_route_after
+extract_routed ${stem}_after
 repair_figures after $apart
