@@ -209,6 +209,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 20 cells added, 0 moved; 3,862.9 um2
+   * - top-route-11
+     - ``dtl_top``
+     - routed, GDS, sign-off
+     - +22.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, SS)
+     - 0
+     - 0
+     - 4,211 placed cells
 
 Records
 -------
@@ -236,3 +245,4 @@ Records
    top-route-9
    top-route-10
    lane-guard-1
+   top-route-11
