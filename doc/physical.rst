@@ -623,6 +623,26 @@ loads in order along x, starts a new cluster where a load lies more than the
 reach from the cluster's first, and gives each cluster but the one nearest
 the buffer a copy of it at the cluster's centre, on the same input net.
 
+A second split takes each last-level leaf, one that drives only registers,
+with more than ``CTS_CLUSTER_SIZE`` (12) of them over more than 15 um of half
+perimeter (``DTL_CLOCK_LEAF_SPAN``), and cuts its loads into equal runs along
+the longer side of their box. The builder left four such leaves of 16 to 24
+registers; one of 24 over 51 um reached 45 ps of slew at its far register and
+held the port registers' spread over sign-off's limit (run top-route-9). The
+compact leaves of 13 to 16 gated link and cfg_clk registers lie within 12 um
+and stay whole. Splitting by the reach alone at 30 um also cut the tree's
+upper nets and broke its balance (run top-route-10).
+
+Sign-off holds the core_clk registers on the top's port paths within 5% of
+the period of their mean. Of these 151 registers, 120 are the command
+queue's four entries, each behind its clock gate, and the builder brought the
+ungated rest (scoreboard, queue control) about 50 ps after them (run
+top-route-11). After the delay stages, the hook therefore finds each port
+register's clock gate through the buffers above its clock pin and puts
+``BUFx2`` SLVT stages ahead of each gate whose port registers arrive on
+average more than half a stage before the ungated ones, as many as a trial
+stage says at the slow corner.
+
 The figures below are the hook's estimates from placement (run top-route-4).
 
 .. list-table::
@@ -680,7 +700,10 @@ them. The hook therefore repairs setup, then hold with the paths to and from
 the cfg_clk registers left out by exceptions that serve only that repair
 (``DTL_HOLD_APART``). ``flow/scripts/top_hold.tcl`` then repairs hold in ORFS
 sessions of their own, one with ``CORNERS=slow`` and one with
-``CORNERS=fast``. The top skips the flow's repair at global routing
+``CORNERS=fast``. These sessions time on placement estimates, which put one
+path from ``scan_in[0]`` into a cfg_clk register 39 ps above sign-off's figure
+at SS (run top-route-11), so the routed top is repaired once more, one corner
+a session (below). The top skips the flow's repair at global routing
 (``SKIP_INCREMENTAL_REPAIR``), and ``flow/scripts/top_grt_post.tcl`` repairs
 slew (with a margin of 20%), setup and hold there in the same way.
 
@@ -1051,7 +1074,12 @@ Pins
      - south
      - below the decode partition's pin of the same name
      - M7
-   * - ``cfg_*``, ``ts_*``, ``core_clk``, resets, ``cfg_phase``, ``scan_*`` (167)
+   * - ``scan_in``, ``scan_out`` of the partitions' chains (20)
+     - north (lanes), south (decode)
+     - above or below the partition's scan pin
+     - M7
+   * - ``cfg_*``, ``ts_*``, ``core_clk``, resets, ``cfg_phase``,
+       ``scan_enable`` and the top's own chains (147)
      - west
      - from 2 um up to the top of the decode partition, by interface
      - M4
@@ -1062,7 +1090,10 @@ partitions' layers (M1 to M5), and its port buffer, with any hold buffers,
 sits in the port strip between them. Sign-off wants a buffer at every port
 that switches, and a partition pin is not one. The hold buffers are needed
 because a port's hold budget counts from the top's own registers, while the
-partition's registers can arrive a few ps later at FF. On the west edge the pins are spread evenly in
+partition's registers can arrive a few ps later at FF. A scan port wired
+straight to one partition's scan pin is placed the same way. From the west
+edge, the scan input of lane 3 crossed the die through five buffers and
+missed flat setup in the func mode by 9 ps (run top-route-11). On the west edge the pins are spread evenly in
 groups, from south to north: AXI4-Lite write, AXI4-Lite read, tile scheduler,
 clock, resets and phase, scan.
 
@@ -1085,7 +1116,7 @@ core grid's M8. The M9 straps are the supply pins.
      - 0.018, -, 0.54
    * - M5
      - straps over the top's rows
-     - 0.12, 0.072, 10.8
+     - 0.12, 0.072, 5.4
    * - M6, M7
      - straps over the top's rows
      - 0.544, 0.096, 10.8
@@ -1391,7 +1422,17 @@ the wires of a database loaded in a new session as clean (run
 top-route-repair-1). It then fills, joins the supplies, writes
 ``5_route.odb`` and prints the figures before and after. The paths to and
 from cfg_clk's registers are left out of its figures and repairs, since with
-both corners loaded cfg_clk takes the wrong latency. Sign-off judges them.
+both corners loaded cfg_clk takes the wrong latency.
+
+Two more sessions of the same script then load the slow and then the fast
+corner alone, read the committed constraints as sign-off does, extract the
+first session's database and repair hold on every path, cfg_clk's among them,
+to 5 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way, or keep the database
+when nothing misses. The margin covers the typical corner, which no session
+times (1.0 ps below SS on the path that missed in run top-route-9), and the
+difference between this extraction and sign-off's (the stage read that path
+at -7.3 ps where sign-off read -1.4 ps). Each session that repairs routes
+every signal net again, about ten minutes.
 
 Placement results
 ~~~~~~~~~~~~~~~~~

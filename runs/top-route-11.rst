@@ -105,7 +105,15 @@ extraction, the gated ones arrive at 369 to 373 ps and the ungated ones at
 derates and 53 ps with them. The tree builder balanced the two kinds of leaf
 over the whole register tree, not over the port registers.
 
-Change for the next run: after the delay stages, the clock hook finds each
-port register's clock gate and puts delay stages ahead of every gate whose
-port registers arrive on average more than half a stage before the ungated
-ones.
+Flat timing across the hierarchy (``make check-flat-timing`` on this run's
+database) met hold and missed setup in the func mode at SS by 9.0 ps, on the
+scan input of lane 3, which runs from the west edge across the die through
+five buffers (run top-route-9: +1.0 ps)::
+
+    slow  func     -9.0     8.1 | core_clk  19636  457.9  400.1  493.3   93.2 | cfg_clk      45  454.4  453.0  455.5    2.4
+    fast  func    159.5     6.0 | core_clk  19636  300.1  252.8  346.1   93.3 | cfg_clk      45  274.5  273.1  275.6    2.4
+    Interface ts       setup 4.3 ps hold 97.3 ps
+    Interface scan     setup -9.0 ps hold 95.5 ps
+
+Run top-route-12 tried delay stages ahead of the queue's entry gates for the
+port registers' spread.

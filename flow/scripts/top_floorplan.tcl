@@ -91,22 +91,32 @@ foreach row [$block getRows] {
 
 # Ports that lead to a partition pin sit over it on the nearer die edge, on M7
 # above the partitions' own layers, so that the port buffer and any hold
-# buffers sit in the port strip between them.
+# buffers sit in the port strip between them. So do the scan ports that lead
+# straight to one partition's pin: from the west edge, the scan input of lane
+# 3 crossed the die and missed flat setup by 9 ps (run top-route-11).
 set pin_length 0.2
 set pin_layer [$tech findLayer M7]
 set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
 lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
 set aligned 0
+set beside {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![string match ds_* $name] && ![string match axi_* $name]} {
+  set scan [regexp {^scan_(in|out)} $name]
+  if {![string match ds_* $name] && ![string match axi_* $name] && !$scan} {
     continue
   }
   set partition_pin ""
+  set others 0
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set partition_pin $iterm
+    } else {
+      incr others
     }
+  }
+  if {$scan && ($partition_pin eq "" || $others > 0 || [llength [[$bterm getNet] getITerms]] != 1)} {
+    continue
   }
   if {$partition_pin eq ""} {
     error "Port $name reaches no partition pin"
@@ -116,6 +126,7 @@ foreach bterm [$block getBTerms] {
   set x [expr {($track_origin + $track * $track_step) / double($dbu)}]
   set y [expr {[$box yMin] + [$box yMax] > [$die yMax] ? $die_height - $pin_length / 2 : $pin_length / 2}]
   place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+  lappend beside $name
   incr aligned
 }
 puts "Placed $aligned ports beside their partition pins"
@@ -134,7 +145,7 @@ set west {}
 foreach patterns $groups {
   foreach name $names {
     foreach pattern $patterns {
-      if {[string match $pattern $name] && $name ni $west} {
+      if {[string match $pattern $name] && $name ni $west && $name ni $beside} {
         lappend west $name
       }
     }
