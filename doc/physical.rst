@@ -1556,16 +1556,17 @@ cell to add, so the lanes' own hold repair at their input pins must cover it.
 Open items
 ~~~~~~~~~~
 
-These figures come from run top-route-9, whose settings the flow keeps.
+These figures come from run top-route-13, whose settings the flow keeps.
 
-* Hold misses by 1.4 ps at SS and 2.4 ps at TT on one cfg_clk path from
-  ``scan_in[0]``. The cfg_clk paths get hold repair only after the tree, with
-  one corner loaded at a time at SS and FF, and no later repair sees them.
-* Five to seven of the top's port registers lie up to 47.4 ps from their
-  mean at TT and FF, against sign-off's 44.45 ps, on a leaf of 24 registers
-  over 51 um.
-* The static drop on VDD is 1.09% against 1% in one channel row of clock
-  buffers (estimate).
+* The top's port registers lie up to 53.5 ps from their mean at FF (52.2 ps
+  at SS and TT), against sign-off's 44.45 ps. The 27 late ones are the
+  ungated scoreboard and queue-control registers, which the tree builder's
+  delay buffers bring about 50 ps after the command queue's 120 gated
+  entries. Delaying the gated entries (run top-route-12) moved the mean that
+  the port budgets count from and cost 42 ps of setup.
+* Flat timing misses setup at SS by 11.9 ps on the ``ts_cmd`` inputs, which
+  reach the same late registers and carry four or five hold buffers each for
+  their hold budget of 0 from the mean.
 * The repair stage stops in the resizer (RSZ-0074) when it repairs setup on
   the routed top, so it repairs setup only where sign-off misses it (run
   top-route-10).

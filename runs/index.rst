@@ -218,6 +218,24 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 4,211 placed cells
+   * - top-route-12
+     - ``dtl_top``
+     - routed, stopped in the repair stage
+     - -42.0 (repair stage, SS alone)
+     - not read
+     - +0.2 (repair stage, SS alone)
+     - 0
+     - not checked
+     - set aside
+   * - top-route-13
+     - ``dtl_top``
+     - routed, GDS, sign-off
+     - +4.6 (sign-off)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,255 placed cells
 
 Records
 -------
@@ -246,3 +264,5 @@ Records
    top-route-10
    lane-guard-1
    top-route-11
+   top-route-12
+   top-route-13

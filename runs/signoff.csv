@@ -48,17 +48,17 @@ dtl_lane_guard,wire_length_um,150909
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
-dtl_top,cell_area_um2,513.508
+dtl_top,cell_area_um2,510.971
 dtl_top,core_area_um2,91157.4
 dtl_top,die_area_um2,91157.4
 dtl_top,excepted_endpoints,8
 dtl_top,exceptions,5
-dtl_top,hold_slack_ns,-0.002418
+dtl_top,hold_slack_ns,0.01144
 dtl_top,max_delays_ns,10.889
 dtl_top,period_ns,0.889
 dtl_top,plane_tile_pixel_cycles,256
-dtl_top,power_mw,236.121
-dtl_top,setup_slack_ns,0.034889
+dtl_top,power_mw,236.056
+dtl_top,setup_slack_ns,0.00458
 dtl_top,synth_cells,1534
 dtl_top,timed_endpoints,5806
-dtl_top,wire_length_um,69451.1
+dtl_top,wire_length_um,67648.2

@@ -51,4 +51,55 @@ the gated ones.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The whole sign-off run (``signoff run signoff/dtl_top.toml``) passed 28
+groups; ``clocks`` stayed open on the pending row, and ``record`` failed only
+on the figures recorded from run top-route-9, which ``runs/signoff.csv`` now
+gives from this run::
+
+    PASS  slack        30 of 30 items passed, 26 s
+    OPEN  clocks       13 of 16 items passed, 61 s
+        fail port_skew/func/FF/core_clk: 0.053542 ns (at most 0.04445), u_scoreboard.ts_done_slot[1]$_DFF_P_/CLK at 0.3367, mean 0.2831; 27 of 151 port registers over
+    PASS  ir           2 of 2 items passed, 391 s
+    PASS  lvs          7 of 7 items passed, 487 s
+    PASS  drc          3 of 3 items passed, 1236 s
+    FAIL  record       17 of 19 items passed, 0 s
+        fail setup_slack_ns: 0.00458, recorded as 0.034889 (within 0.0178)
+        fail wire_length_um: 67648, recorded as 69451 (within 1.39e+03)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-11
+     - top-route-13
+   * - setup at SS (ps, sign-off)
+     - +22.9
+     - +4.6
+   * - hold at SS / TT / FF (ps, sign-off)
+     - +8.1 / +21.3 / +8.7
+     - +16.1 / +20.8 / +11.4
+   * - port registers from their mean, worst corner (ps)
+     - 53.8 (FF)
+     - 53.5 (FF)
+   * - static drop on VDD
+     - 0.82%
+     - 0.82%
+   * - flat setup / hold at SS (ps)
+     - -9.0 / +8.1
+     - -11.9 / +16.1
+   * - flat skew at SS (ps)
+     - 93.2
+     - 93.1
+   * - wire length (um)
+     - 69,706
+     - 67,648
+
+The top's own worst setup path is now one of the ``ts_cmd`` inputs too
+(+4.6 ps at SS). ``make checks`` passed four-state simulation, scan shift,
+SLVT share (top 9.6%), utilization and outline, and failed flat timing as
+above.
+
+Next: bring the ungated register branch to the gated ones' arrival at its
+cause, in the tree builder's delay buffers ahead of the register tree's root
+(``delaybuf_20`` to ``_22``, 23 in all), not by delaying the gated branches,
+which moves the mean that the port budgets count from (run top-route-12).
