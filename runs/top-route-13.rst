@@ -99,6 +99,11 @@ The top's own worst setup path is now one of the ``ts_cmd`` inputs too
 SLVT share (top 9.6%), utilization and outline, and failed flat timing as
 above.
 
+``make handoff`` passed on this top, and the guard top's whole run, with ir,
+drc and lvs on the guard-merged GDS, passed 28 groups with ``clocks`` open on
+the same row. Run with ``--record``, it wrote the guard top's first figures
+to ``runs/signoff.csv``.
+
 Next: bring the ungated register branch to the gated ones' arrival at its
 cause, in the tree builder's delay buffers ahead of the register tree's root
 (``delaybuf_20`` to ``_22``, 23 in all), not by delaying the gated branches,

@@ -30,7 +30,7 @@ of the top's register tree (see `runs/top-route-13.rst`). The guard
 revision's lane gives SIGNOFF PASS (the ECO adds 20 cells and is proved
 equivalent to the patched RTL, commit `1ff0511`), and the guard top's whole
 run on the top of run top-route-13 passes 28 groups, with `clocks` open on
-the same row and `record` failing for want of its first recorded figures.
+the same row; its first figures are now in `runs/signoff.csv`.
 `make signoff` has not run
 from a fresh clone on these commits, so no release is named. The open items
 and their figures are listed in `signoff/pending`.
