@@ -236,6 +236,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 4,255 placed cells
+   * - top-route-14
+     - ``dtl_top``
+     - routed, GDS, sign-off
+     - +48.9 (sign-off)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0
+     - 4,434 placed cells
 
 Records
 -------
@@ -266,3 +275,4 @@ Records
    top-route-11
    top-route-12
    top-route-13
+   top-route-14

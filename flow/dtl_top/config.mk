@@ -54,7 +54,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Clock tree. The stock tree builder builds the tree of the top's own
-# registers, and the hook then feeds it, the divider's clock gate and each
+# registers, and the hook then balances its clock gates' branches under each
+# of its roots, and feeds each root, the divider's clock gate and each
 # partition's clock pin through buffer lines and delay stages, so that every
 # register leaf arrives DTL_CLOCK_TARGET ps after the core_clk port at the slow
 # corner and DTL_CLOCK_TARGET_FAST ps at the fast one. The fast target is

@@ -7,8 +7,9 @@
 # the partitions' clock pins taken off the clock net (cts_pre.tcl). Every
 # register leaf of the design must arrive at one target, so each group of
 # leaves gets a line of buffers from a root buffer at the core_clk port,
-# lengthened by delay stages ahead of its last buffer: the top's core_clk
-# registers, the cfg_clk registers through the divider's clock gate, and each
+# lengthened by delay stages ahead of its last buffer: each root of the tree
+# just built, whose clock gates' branches are first balanced against each
+# other, the cfg_clk registers through the divider's clock gate, and each
 # partition, whose clock pin is driven at the target less its registers' mean
 # arrival after the pin. The delay stages mix two Vt flavors, whose delays
 # scale differently from SS to FF, so that the groups meet at the fast corner
@@ -186,10 +187,20 @@ proc feed_line {name root_net sinks x y} {
 # of each of the two delay cells gives their steps at both corners, and the
 # counts of each solve the two targets. Where that needs a negative count, the
 # slow target alone sets the count of one cell.
-proc delay_group {name last_buffer x y arrival_command} {
-  global delay_masters target target_fast
+# A group whose stages drive another pin than the last buffer's input, such
+# as a clock gate's, names it as sink, and goal gives other targets than the
+# registers' slow and fast ones.
+proc delay_group {name last_buffer x y arrival_command {sink ""} {goal ""}} {
+  global delay_masters
+  if {$goal eq ""} {
+    set goal [list $::target $::target_fast]
+  }
+  lassign $goal target target_fast
   lassign [in_core $x $y] stage_x stage_y
-  set sinks [list [$last_buffer findITerm A]]
+  if {$sink eq ""} {
+    set sink [$last_buffer findITerm A]
+  }
+  set sinks [list $sink]
   set totals [lmap master $delay_masters {expr 0}]
   set stage 0
 
@@ -440,28 +451,66 @@ foreach net [$block getNets] {
     [llength $loads] [expr {($width + $height) / double($dbu)}] $count]
 }
 
-# Root buffer inside the core by the core_clk port, driving every group
-set port [$block findBTerm core_clk]
-set port_net [$port getNet]
-lassign [in_core {*}[box_centre [$port getBBox]]] ::root_x ::root_y
-set ::root_x [expr {$::root_x + [ord::microns_to_dbu 3.0]}]
-set tree_roots [lmap iterm [$port_net getITerms] {
-  if {[$iterm getIoType] ne "INPUT"} continue
-  set iterm
-}]
-set root_net [add_clock_net clock_root]
-add_buffer $root_master clock_root_buffer $port_net $root_net $::root_x $::root_y
-
-# Top registers on core_clk, through the root of the tree just built
-foreach iterm $tree_roots {
-  $iterm disconnect
+# Clock gate or buffer input that a clock net's driver passes the clock from
+proc clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
 }
-lassign [box_centre [[[lindex $tree_roots 0] getInst] getBBox]] x y
-set groups {}
-lappend groups [list core [feed_line core $root_net $tree_roots $x $y] $x $y {register_mean core_clk}]
+
+# Where a register clock pin hangs in the tree just built: the load of the
+# clock port's net that it lies below, and the clock gate nearest above it,
+# or "" for a free register
+proc clock_place {iterm port_net} {
+  set gate ""
+  set below $iterm
+  set net [$iterm getNet]
+  while {$net ne $port_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[[$iterm getInst] getName] does not reach the core_clk port through the tree"
+    }
+    set inst [$driver getInst]
+    if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+    }
+    set below [clock_input $inst]
+    if {$below eq "NULL"} {
+      error "[$inst getName] in the clock path of [[$iterm getInst] getName] has no clock input"
+    }
+    set net [$below getNet]
+  }
+  list $below $gate
+}
+
+# Mean arrival of some registers' clock pins at the slow and the fast corner,
+# in ps
+proc pins_mean {names} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sums {0 0}
+  set count 0
+  dict for {pin corners} $latencies {
+    if {![dict exists $names [get_full_name $pin]]} {
+      continue
+    }
+    incr count
+    set sums [lmap sum $sums corner {slow fast} {expr {$sum + [dict get $corners $corner]}}]
+  }
+  if {$count == 0} {
+    error "None of [dict size $names] core_clk registers is timed"
+  }
+  lmap sum $sums {sta::time_sta_ui [expr {$sum / $count}]}
+}
 
 # Registers on cfg_clk, through the divider's clock gate. Its clock pin comes
 # off the tree, and a tree buffer left with no load is removed.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
 set gate [sta::sta_to_db_inst [get_cells u_clock_divider?u_cfg_clock_gate?u_icg]]
 set gate_pin [$gate findITerm CLK]
 set tree_net [$gate_pin getNet]
@@ -473,6 +522,78 @@ while {[llength [$tree_net getITerms]] == 1 && [$tree_net getFirstOutput] ne "NU
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $unused
 }
+
+# Each register's root, the load of the port's net that it lies below, and
+# its branch, the clock gate nearest above it or none. The tree builder puts
+# the top's clock gates on a tree of their own, and balances it against the
+# tree of the free registers by its own estimate of the gated branches; the
+# hook then fed all roots from one line. In run top-route-13 the free tree's
+# root stood 130 um from that line's last buffer on one unbuffered wire
+# (53 ps at TT), and its 112 registers, among them the scoreboard and
+# queue-control registers that the ts_* ports reach, arrived 46 ps after the
+# mean of the top's core_clk registers; the 87 link plane registers arrived
+# 38 ps before it.
+set roots {}
+estimate_parasitics -placement
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  lassign [clock_place [sta::sta_to_db_pin $pin] $port_net] root branch
+  dict set roots $root $branch [get_full_name $pin] 1
+}
+
+# Under each root, every branch but the latest gets delay stages ahead of its
+# clock gate until it meets the latest one at both corners
+set branch_index 0
+dict for {root branches} $roots {
+  set means {}
+  set latest ""
+  dict for {branch names} $branches {
+    dict set means $branch [pins_mean $names]
+    puts [format "Clock branch %s below %s: %d registers at %.1f ps (slow) and %.1f ps (fast)" \
+      [expr {$branch eq "" ? "free" : $branch}] [[$root getInst] getName] [dict size $names] \
+      {*}[dict get $means $branch]]
+    if {$latest eq "" || [lindex [dict get $means $branch] 0] > [lindex [dict get $means $latest] 0]} {
+      set latest $branch
+    }
+  }
+  dict for {branch names} $branches {
+    if {$branch eq $latest} {
+      continue
+    }
+    if {$branch eq ""} {
+      utl::warn FLW 904 "The free registers below [[$root getInst] getName] arrive before its gated branches"
+      continue
+    }
+    set head [[$block findInst $branch] findITerm CLK]
+    lassign [box_centre [[$head getInst] getBBox]] x y
+    delay_group "branch_$branch_index" "" $x $y [list pins_mean $names] $head [dict get $means $latest]
+    incr branch_index
+  }
+}
+
+# Root buffer inside the core by the core_clk port, driving every group
+lassign [in_core {*}[box_centre [$port getBBox]]] ::root_x ::root_y
+set ::root_x [expr {$::root_x + [ord::microns_to_dbu 3.0]}]
+set root_net [add_clock_net clock_root]
+add_buffer $root_master clock_root_buffer $port_net $root_net $::root_x $::root_y
+
+# Top registers on core_clk: each root of the tree just built gets a line of
+# its own to its place, so that no root hangs on a long unbuffered wire, and
+# delay stages that bring the mean of its registers to the target
+set groups {}
+set root_index 0
+dict for {root branches} $roots {
+  $root disconnect
+  set names {}
+  dict for {branch branch_names} $branches {
+    set names [dict merge $names $branch_names]
+  }
+  lassign [box_centre [[$root getInst] getBBox]] x y
+  set name core_$root_index
+  lappend groups [list $name [feed_line $name $root_net [list $root] $x $y] $x $y [list pins_mean $names]]
+  incr root_index
+}
+
+# Divider's clock gate
 lassign [box_centre [[$gate_pin getInst] getBBox]] x y
 set ::gate_clock_pin [get_pins [$gate getName]/CLK]
 set ::gate_output_pin [get_pins [$gate getName]/GCLK]
