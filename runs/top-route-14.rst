@@ -141,3 +141,26 @@ timing are removed. ``make check-flat-timing``::
 Flat setup is now bound by the decode partition's AXI4 inputs (+20.3 ps) and
 flat hold by the fill links into the top's link registers at FF (+4.2 ps),
 whose plane branch now arrives with the others instead of 38 ps early.
+
+Whole sign-off runs
+-------------------
+
+``make handoff`` passed on this top. The whole runs of both revisions' tops
+(``signoff run signoff/dtl_top.toml --record`` and the same for
+``dtl_top_guard``), each at seven threads, side by side::
+
+    PASS  clocks       16 of 16 items passed, 72 s
+    PASS  ir           2 of 2 items passed, 410 s
+    PASS  lvs          7 of 7 items passed, 574 s
+    PASS  drc          3 of 3 items passed, 1772 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... wire_length_um=68329 power_mw=236.21 period_ns=0.889 setup_slack_ns=0.048888 hold_slack_ns=0.0118 ...
+    SIGNOFF PASS dtl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    figures: ... setup_slack_ns=0.026829 hold_slack_ns=0.0118 ...
+    SIGNOFF PASS dtl_top_guard: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop is 0.820% on VDD and 0.818% on VSS (at u_lane2 and u_lane3),
+and the port registers lie 11.2, 13.2 and 16.5 ps from their mean at SS, TT
+and FF. ``runs/signoff.csv`` now holds both tops' figures from these runs.
+``make check-slvt``: top 10.1% SLVT (448 of 4,434 cells).
