@@ -36,33 +36,34 @@ clean:
 	rm -rf build/*
 
 # Every level from its RTL to GDS, then the guard revision's ECO on the routed
-# lane, the hand-off views of both revisions, a whole sign-off run of each
-# level of both revisions and the project's own checks on the routed
-# databases. It takes some hours and runs outside CI. Every part runs, and the
-# target fails at the end if any part failed.
+# lane, the hand-off views of both revisions, a release run of sign-off
+# (signoff run --release: every check, and nothing may be open) of each level
+# of both revisions and the project's own checks on the routed databases. The
+# partitions' runs go on beside the top's layout, and the tops' runs beside
+# the project's checks, so that every part runs within about three hours and
+# 15 threads. The target fails at the end if any part failed.
 signoff:
 	$(MAKE) -j 2 lane-final decode-final
 	$(MAKE) abstracts
-	$(MAKE) top-place
-	$(MAKE) top-cts
-	$(MAKE) top-route
-	$(MAKE) top-final
-	@failed=""; \
+	@failed=""; mkdir -p build/signoff; \
 	$(MAKE) lane-guard abstracts-guard || failed="$$failed lane-guard"; \
+	pids=""; for level in dtl_lane dtl_decode dtl_lane_guard; do \
+	  signoff run signoff/$$level.toml --release -j 3 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	$(MAKE) top-place top-cts top-route top-final || failed="$$failed top"; \
+	for pid in $$pids; do wait $$pid || failed="$$failed partition-signoff"; done; \
+	tail -n 3 build/signoff_dtl_lane.log build/signoff_dtl_decode.log build/signoff_dtl_lane_guard.log; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
-	for level in dtl_lane dtl_decode dtl_lane_guard; do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
-	done; \
-	for level in dtl_lane dtl_decode dtl_lane_guard; do \
-	  wait -n || failed="$$failed partition-signoff"; \
-	done; \
-	tail -n 5 build/signoff_dtl_lane.log build/signoff_dtl_decode.log build/signoff_dtl_lane_guard.log; \
-	for level in dtl_top dtl_top_guard; do \
-	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || failed="$$failed $$level"; \
+	pids=""; for level in dtl_top dtl_top_guard; do \
+	  signoff run signoff/$$level.toml --release -j 5 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
 	$(MAKE) checks CHECK_STAGE=6_final || failed="$$failed checks"; \
 	$(MAKE) checks-guard CHECK_STAGE=6_final || failed="$$failed checks-guard"; \
 	$(MAKE) test-checks CHECK_STAGE=6_final || failed="$$failed test-checks"; \
+	for pid in $$pids; do wait $$pid || failed="$$failed top-signoff"; done; \
+	tail -n 3 build/signoff_dtl_top.log build/signoff_dtl_top_guard.log; \
 	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
 	echo "PASS: signoff"
 

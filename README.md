@@ -25,9 +25,11 @@ whole run gives SIGNOFF PASS (setup +48.9 ps at SS, hold +11.8 ps or more at
 every corner, port registers at most 16.5 ps from their mean against
 44.45 ps, static drop 0.82%), and so does the guard top's (setup +26.8 ps
 with the guard lane's views). Flat timing across the hierarchy meets setup
-(+20.3 ps at SS) and hold (+4.2 ps at FF). `make signoff` has not yet run
-from a fresh clone on this flow, so no release is named; that item is listed
-in `signoff/pending`.
+(+20.3 ps at SS) and hold (+4.2 ps at FF). No release is named yet: release
+1.0 is the commit whose `make signoff`, from a fresh clone, ends with SIGNOFF
+PASS in the release run (`signoff run --release`) of every level of both
+revisions and with every project check passing; the last fresh-clone run
+(make-signoff-1) was on an older flow. `signoff/pending` is empty.
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
@@ -77,7 +79,7 @@ protocol models (`apt-get install rumur`).
 | `make final` | both partitions to GDS |
 | `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
-| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a whole sign-off run of each level of both revisions and the project's own checks; some hours, outside CI |
+| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions and the project's own checks; about three hours, outside CI |
 | `make guard-sources` | copies of the RTL and the bench with the guard revision's patches (`eco/guard/`) applied |
 | `make lane-guard`, `make abstracts-guard` | the guard ECO on the routed base lane (`eco/guard_eco.tcl`), and the guard lane's views |
 | `make checks-guard` | the project's own checks on the guard revision |
