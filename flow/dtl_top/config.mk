@@ -59,7 +59,9 @@ export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
 # partition's clock pin through buffer lines and delay stages, so that every
 # register leaf arrives DTL_CLOCK_TARGET ps after the core_clk port at the slow
 # corner and DTL_CLOCK_TARGET_FAST ps at the fast one. The fast target is
-# where lane 3's line, the longest, arrives with no delay stage.
+# where lane 3's line, the longest, arrives with no delay stage; where the
+# latest group arrives later than a target without delay stages, the hook
+# takes that arrival as the target.
 # DTL_CLOCK_FEED is the line's buffer and its spacing in um, and
 # DTL_CLOCK_TOLERANCE how far from a target a group may arrive before the
 # hook warns. Timing repair follows in the hook.

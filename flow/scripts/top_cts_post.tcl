@@ -630,7 +630,28 @@ dict for {name iterm} $partitions {
     $pin_x $channel_y [list arrival_below $pin $paths]]
 }
 
-# Delay stages of every group, once every line loads the root buffer
+# Delay stages of every group, once every line loads the root buffer. A
+# group cannot arrive before its line without delay stages, so where the
+# latest such group arrives after a target, both targets rise by the larger
+# excess, which keeps their ratio near that of the delay stages that the
+# other groups solve with. With a line of its own for each root of the top's
+# tree, the root buffer drove three more lines, and lane 3's line, which has
+# no delay stage, arrived 12 ps after the targets at both corners (run
+# top-route-14); the top's hold repair then padded the depth/stencil inputs
+# to lane 3 for those 12 ps at FF, which cost the guard revision 43 ps of flat
+# setup on them. Raising the fast target alone left the other groups short of
+# it, since their delay stages cannot gain at FF without gaining more at SS.
+set excess 0
+foreach group $groups {
+  lassign [{*}[lindex $group 4]] slow fast
+  puts [format "Clock group %s without delay stages: %.1f ps (slow) and %.1f ps (fast)" [lindex $group 0] $slow $fast]
+  set excess [expr {max($excess, $slow - $::target, $fast - $::target_fast)}]
+}
+if {$excess > 0} {
+  puts [format "Clock targets raised by %.1f ps from %s and %s ps" $excess $::target $::target_fast]
+  set ::target [expr {$::target + $excess}]
+  set ::target_fast [expr {$::target_fast + $excess}]
+}
 foreach group $groups {
   delay_group {*}$group
 }
