@@ -36,17 +36,18 @@ clean:
 	rm -rf build/*
 
 # Every level from its RTL to GDS, then the guard revision's ECO on the routed
-# lane, the hand-off views of both revisions, a release run of sign-off
-# (signoff run --release: every check, and nothing may be open) of each level
-# of both revisions and the project's own checks on the routed databases. The
+# lane with its patched RTL and bench (which the guard levels' runs read), the
+# hand-off views of both revisions, a release run of sign-off (signoff run
+# --release: every check, and nothing may be open) of each level of both
+# revisions and the project's own checks on the routed databases. The
 # partitions' runs go on beside the top's layout, and the tops' runs beside
-# the project's checks, so that every part runs within about three hours and
-# 15 threads. The target fails at the end if any part failed.
+# the project's checks, so that every part runs within about two and a half
+# hours and 15 threads. The target fails at the end if any part failed.
 signoff:
 	$(MAKE) -j 2 lane-final decode-final
 	$(MAKE) abstracts
 	@failed=""; mkdir -p build/signoff; \
-	$(MAKE) lane-guard abstracts-guard || failed="$$failed lane-guard"; \
+	$(MAKE) lane-guard abstracts-guard guard-sources || failed="$$failed lane-guard"; \
 	pids=""; for level in dtl_lane dtl_decode dtl_lane_guard; do \
 	  signoff run signoff/$$level.toml --release -j 3 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \

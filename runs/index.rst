@@ -245,6 +245,24 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 4,434 placed cells
+   * - make-signoff-2
+     - all levels
+     - partitions signed off (release runs); stopped in the top's detailed routing
+     - lane +19.5, decode +13.1 (sign-off)
+     - 0
+     - lane +5.5, decode +3.6 (sign-off)
+     - 0
+     - 0
+     - as partitions-route-4
+   * - top-route-15
+     - ``dtl_top``
+     - routed, GDS, sign-off
+     - +46.9 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 4,423 placed cells
 
 Records
 -------
@@ -276,3 +294,5 @@ Records
    top-route-12
    top-route-13
    top-route-14
+   make-signoff-2
+   top-route-15

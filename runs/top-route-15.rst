@@ -102,3 +102,29 @@ Flat timing, base (``make check-flat-timing``) and guard revision
    * - flat mean insertion at SS (ps)
      - 452.2
      - 461.2
+
+Whole sign-off runs and checks
+------------------------------
+
+``make handoff`` passed on this top. The whole runs of both revisions' tops
+(``--record``, four threads each, side by side with the fresh-clone run
+make-signoff-2 for their first 20 minutes)::
+
+    PASS  ir           2 of 2 items passed, 708 s
+    PASS  drc          3 of 3 items passed, 2683 s
+    figures: ... cell_area_um2=525.57 wire_length_um=68299 power_mw=236.23 period_ns=0.889 setup_slack_ns=0.046888 hold_slack_ns=0.009502 ...
+    SIGNOFF PASS dtl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dtl_top_guard: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds both tops' figures from these runs. ``make
+checks`` and ``make checks-guard`` passed (four-state, scan shift, SLVT share
+10.5% at the top, utilization, outline and channels, flat timing):
+
+.. code-block:: text
+
+    guard  slow  func     23.7     9.7 | core_clk  19644  461.2  429.3  493.3   64.0 | cfg_clk      45  472.2  470.7  472.9    2.2
+    guard  fast  func    172.4     6.0 | core_clk  19644  305.8  278.4  343.7   65.4 | cfg_clk      45  286.3  284.6  287.1    2.4
+
+The top keeps 9.5 ps of hold at FF at sign-off and 6.0 ps in flat timing;
+the guard ECO re-routes only the lane, whose own sign-off keeps its hold
+margin, and the guard revision's flat hold equals the base revision's.

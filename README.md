@@ -11,25 +11,27 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Routed top (run top-route-14), drawn from the routed top and partition
+*Routed top (run top-route-15), drawn from the routed top and partition
 databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
-**Status: every level signed off in the working build; the fresh-clone run is
-not yet recorded.** Both partitions give SIGNOFF PASS in a whole sign-off run
-(run partitions-route-4, commit `7eae7c1`), and so does the guard revision's
-lane (the ECO adds 20 cells and is proved equivalent to the patched RTL, run
-lane-guard-1). On the flow of commit `ed4ccec` (run top-route-14), the top's
-whole run gives SIGNOFF PASS (setup +48.9 ps at SS, hold +11.8 ps or more at
-every corner, port registers at most 16.5 ps from their mean against
-44.45 ps, static drop 0.82%), and so does the guard top's (setup +26.8 ps
-with the guard lane's views). Flat timing across the hierarchy meets setup
-(+20.3 ps at SS) and hold (+4.2 ps at FF). No release is named yet: release
-1.0 is the commit whose `make signoff`, from a fresh clone, ends with SIGNOFF
-PASS in the release run (`signoff run --release`) of every level of both
-revisions and with every project check passing; the last fresh-clone run
-(make-signoff-1) was on an older flow. `signoff/pending` is empty.
+**Status: every level of both revisions signed off in the working build; the
+fresh-clone run is not yet recorded.** Both partitions give SIGNOFF PASS in a
+whole sign-off run (run partitions-route-4, commit `7eae7c1`; their release
+runs passed again from a fresh clone in run make-signoff-2), and so does the
+guard revision's lane (the ECO adds 20 cells and is proved equivalent to the
+patched RTL, run lane-guard-1). On the flow of commit `f8ce6b1` (run
+top-route-15), the whole runs of both revisions' tops give SIGNOFF PASS
+(setup +46.9 ps at SS, hold +9.5 ps or more at every corner, port registers
+at most 16.1 ps from their mean against 44.45 ps, static drop 0.82%), and
+`make checks` and `make checks-guard` pass: flat timing meets setup (+22.4 ps
+base, +23.7 ps guard, at SS) and hold (+6.0 ps at FF) across the hierarchy.
+No release is named yet: release 1.0 is the commit whose `make signoff`, from
+a fresh clone, ends with SIGNOFF PASS in the release run (`signoff run
+--release`) of every level of both revisions and with every project check
+passing; the last fresh-clone run that reached its end (make-signoff-1) was
+on an older flow. `signoff/pending` is empty.
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
@@ -45,25 +47,25 @@ together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +19.5 / +13.1 / +48.9 ps (sign-off); flat +20.3 ps at SS | partitions-route-4, top-route-14 |
-| `cfg_clk` setup | 1778 ps | within the top's +48.9 ps (sign-off) | top-route-14 |
-| Hold, every corner | >= 0 | lane +5.5 ps, decode +3.6 ps, top +23.9 / +22.0 / +11.8 ps at SS / TT / FF (sign-off); flat +17.5 ps at SS, +4.2 ps at FF | partitions-route-4, top-route-14 |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +19.5 / +13.1 / +46.9 ps (sign-off); flat +22.4 ps at SS (guard revision +23.7 ps) | partitions-route-4, top-route-15 |
+| `cfg_clk` setup | 1778 ps | within the top's +46.9 ps (sign-off) | top-route-15 |
+| Hold, every corner | >= 0 | lane +5.5 ps, decode +3.6 ps, top +9.7 / +14.8 / +9.5 ps at SS / TT / FF (sign-off); flat +9.7 ps at SS, +6.0 ps at FF | partitions-route-4, top-route-15 |
 | Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | bench `workload`, guard bench |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 452.2 ps, cfg_clk 455.9 ps from the core_clk port at SS (flat) | top-route-14 |
-| Skew | 100 ps, 80 ps in a partition | 63.2 ps at SS, 70.3 ps at FF across the design (flat); every level passes sign-off's clocks check, the top's port registers at most 16.5 ps (FF) from their mean against 44.45 ps | top-route-14 |
-| SLVT share | at most 32% of cells | lane 6.4% (guard lane 6.4%), decode 4.4%, top 10.1% on the routed levels (`make check-slvt`) | top-route-14, lane-guard-1 |
-| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-13 |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 461.2 ps, cfg_clk 472.2 ps from the core_clk port at SS (flat) | top-route-15 |
+| Skew | 100 ps, 80 ps in a partition | 63.9 ps at SS, 65.3 ps at FF across the design (flat); every level passes sign-off's clocks check, the top's port registers at most 16.1 ps (SS) from their mean against 44.45 ps | top-route-15 |
+| SLVT share | at most 32% of cells | lane 6.4% (guard lane 6.4%), decode 4.4%, top 10.5% on the routed levels (`make check-slvt`) | top-route-15, lane-guard-1 |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-15 |
 | Utilization on the routed database | lanes 46%, decode 52% | 46.2% (guard lane 46.2%), 52.4% (`make check-utilization`) | partitions-route-4, lane-guard-1 |
-| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | top-route-13 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-4, top-route-14 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.55%, decode 0.26%; top 0.82% on VDD, 0.82% on VSS (estimates: each bank counts its Liberty power plus 3 mW) | partitions-route-4, top-route-14 |
-| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 135,881 on the routed levels (4 x 28,842 + 16,079 + 4,434, as `make check-slvt` counts them) | placement runs, top-route-14 |
-| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-4, top-route-14 |
-| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | partitions-route-4, top-route-14 |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | top-route-15 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-4, top-route-15 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.55%, decode 0.26%; top 0.82% on VDD, 0.82% on VSS (estimates: each bank counts its Liberty power plus 3 mW) | partitions-route-4, top-route-15 |
+| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 135,870 on the routed levels (4 x 28,842 + 16,079 + 4,423, as `make check-slvt` counts them) | placement runs, top-route-15 |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-4, top-route-15 |
+| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | partitions-route-4, top-route-15 |
 | Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | 20 cells added, 0 moved; the guard lane gives SIGNOFF PASS (+19.5 ps, hold +5.5 ps) | lane-guard-1 |
-| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat -11.9 ps setup at SS (open), +6.1 ps hold; scan shift and four-state pass (`make checks`); the guard revision's checks were last run on the top of run top-route-9 (flat +0.9 ps, +3.0 ps) | top-route-13, lane-guard-1 |
+| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +22.4 ps setup at SS, +6.0 ps hold at FF; guard: flat +23.7 ps, +6.0 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | top-route-15, lane-guard-1 |
 
 ## Using the repository
 
