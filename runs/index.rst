@@ -263,6 +263,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - 4,423 placed cells
+   * - make-signoff-3
+     - every level of both revisions, from a fresh clone
+     - RTL to GDS, release runs, hand-off, project checks
+     - +19.5, +13.1, +46.9; flat +22.4 (guard +23.7)
+     - 0
+     - +5.5, +3.6, +9.5; flat +6.0
+     - 0
+     - 0 (sign-off)
+     - same figures as partitions-route-4, lane-guard-1 and top-route-15; 158 minutes; release 1.0
 
 Records
 -------
@@ -296,3 +305,4 @@ Records
    top-route-14
    make-signoff-2
    top-route-15
+   make-signoff-3

@@ -16,22 +16,18 @@ databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
-**Status: every level of both revisions signed off in the working build; the
-fresh-clone run is not yet recorded.** Both partitions give SIGNOFF PASS in a
-whole sign-off run (run partitions-route-4, commit `7eae7c1`; their release
-runs passed again from a fresh clone in run make-signoff-2), and so does the
-guard revision's lane (the ECO adds 20 cells and is proved equivalent to the
-patched RTL, run lane-guard-1). On the flow of commit `f8ce6b1` (run
-top-route-15), the whole runs of both revisions' tops give SIGNOFF PASS
-(setup +46.9 ps at SS, hold +9.5 ps or more at every corner, port registers
-at most 16.1 ps from their mean against 44.45 ps, static drop 0.82%), and
-`make checks` and `make checks-guard` pass: flat timing meets setup (+22.4 ps
-base, +23.7 ps guard, at SS) and hold (+6.0 ps at FF) across the hierarchy.
-No release is named yet: release 1.0 is the commit whose `make signoff`, from
-a fresh clone, ends with SIGNOFF PASS in the release run (`signoff run
---release`) of every level of both revisions and with every project check
-passing; the last fresh-clone run that reached its end (make-signoff-1) was
-on an older flow. `signoff/pending` is empty.
+**Status: release 1.0, commit `3616e63`.** One `make signoff` from a fresh
+clone of that commit (run make-signoff-3, 20:17 to 22:55 UTC) built both
+revisions from their RTL and gave SIGNOFF PASS in the release run (`signoff
+run --release`: every check, nothing open) of every level: `dtl_lane`,
+`dtl_decode`, `dtl_lane_guard`, `dtl_top` and `dtl_top_guard`; the hand-off
+views of both revisions were written, and `make checks`, `make checks-guard`
+and `make test-checks` passed. Its figures equal those of runs
+partitions-route-4, lane-guard-1 and top-route-15, which the table below
+gives: top setup +46.9 ps at SS, hold +9.5 ps or more at every corner, port
+registers at most 16.1 ps from their mean against 44.45 ps, static drop
+0.82%; flat timing meets setup (+22.4 ps base, +23.7 ps guard, at SS) and
+hold (+6.0 ps at FF) across the hierarchy. `signoff/pending` is empty.
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
