@@ -34,3 +34,8 @@ macro_mw.fakeram_256x128 = 6.0
 [[goal]]
 figure = "die_area_um2"
 max = 10060
+
+# power on the sustained workload after recovery, below release 1.0 (24.23 mW)
+[[goal]]
+figure = "power_mw"
+max = 21.5

@@ -38,3 +38,8 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 11400
+
+# power on the sustained workload after recovery, at least 20% below release 1.0 (52.45 mW)
+[[goal]]
+figure = "power_mw"
+max = 41.0

@@ -93,3 +93,8 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 91200
+
+# power on the sustained workload after recovery, at least 20% below release 1.0 (236.2 mW)
+[[goal]]
+figure = "power_mw"
+max = 188.0

@@ -27,7 +27,7 @@ partitions-route-4, lane-guard-1 and top-route-15, which the table below
 gives: top setup +46.9 ps at SS, hold +9.5 ps or more at every corner, port
 registers at most 16.1 ps from their mean against 44.45 ps, static drop
 0.82%; flat timing meets setup (+22.4 ps base, +23.7 ps guard, at SS) and
-hold (+6.0 ps at FF) across the hierarchy. `signoff/pending` is empty.
+hold (+6.0 ps at FF) across the hierarchy. The open-item list (`tb/pending`) holds no item of the design.
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
