@@ -65,6 +65,7 @@ signoff:
 	$(MAKE) test-checks CHECK_STAGE=6_final || failed="$$failed test-checks"; \
 	for pid in $$pids; do wait $$pid || failed="$$failed top-signoff"; done; \
 	tail -n 3 build/signoff_dtl_top.log build/signoff_dtl_top_guard.log; \
+	$(MAKE) power-summary || failed="$$failed power-summary"; \
 	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
 	echo "PASS: signoff"
 

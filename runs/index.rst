@@ -306,3 +306,4 @@ Records
    make-signoff-2
    top-route-15
    make-signoff-3
+   power-1

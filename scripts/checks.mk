@@ -83,7 +83,7 @@ check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 # End a target that ran several parts: $(call check_verdict,TARGET)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
-.PHONY: checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
+.PHONY: power-summary checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
   check-flat-timing test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
 
 # Run every part of a target, and fail at the end if any part failed
@@ -122,6 +122,13 @@ check-outline:
 	  env CHECK_ODB=$(CHECK_TOP_ODB) OUTLINE_RATIO_BAND="$(OUTLINE_RATIO_BAND)" CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
 	  CENTRE_TOLERANCE=$(CENTRE_TOLERANCE) PORT_STRIP=$(PORT_STRIP) $(CHECK_OPENROAD) scripts/check_outline.tcl)
 
+# Power breakdown, largest instances and SRAM pin activity of each level's
+# last sign-off run
+POWER_LEVELS := dtl_lane dtl_decode dtl_lane_guard dtl_top
+
+power-summary:
+	@for level in $(POWER_LEVELS); do scripts/power_summary.py build/signoff/$$level 8 || exit 1; done
+
 check-flat-timing:
 	@$(call check_run,flat timing across the hierarchy,2400,flat_timing/check.log, \
 	  $(flat_timing_env) FLAT_BUILD=$(CHECK_BUILD)/flat_timing/run scripts/flat_timing.sh)
@@ -149,6 +156,7 @@ test-checks:
 	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) $(PORT_STRIP) || failed=1; \
 	$(flat_timing_env) tests/cases/flat_timing_bad/run.sh || failed=1; \
 	tests/cases/bench_lane_pixels_bad/run.sh || failed=1; \
+	tests/cases/power_summary_bad/run.sh || failed=1; \
 	$(call check_verdict,test-checks)
 
 # Flat timing on a lane whose wires lack one net
