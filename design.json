@@ -5,6 +5,7 @@
     "rtl/dtl_check_arm.sv",
     "rtl/dtl_bank_ram.sv",
     "rtl/dtl_clock_gate.sv",
+    "rtl/dtl_sram_clock_gate.sv",
     "rtl/dtl_reset_sync.sv",
     "rtl/dtl_stage_ram.sv",
     "rtl/lane/*.sv",

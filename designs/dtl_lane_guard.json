@@ -5,6 +5,7 @@
     "build/eco/guard/rtl/dtl_check_arm.sv",
     "build/eco/guard/rtl/dtl_bank_ram.sv",
     "build/eco/guard/rtl/dtl_clock_gate.sv",
+    "build/eco/guard/rtl/dtl_sram_clock_gate.sv",
     "build/eco/guard/rtl/lane/*.sv"
   ],
   "inc": [],

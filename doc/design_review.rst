@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice before design work by readers who had only the
 requirements and the plan, and each finding was worked through a concrete
-case. The table keeps the failing case, its severity, the fix (or the reason
+case. The SRAM clock gates of release 1.1 changed the plan's clock section,
+which a third reader reviewed with the requirements and the changed plan
+only. The table keeps the failing case, its severity, the fix (or the reason
 for none) and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument in the top-level testbench. A run marked "not yet" has not
 been made, and the finding stays open until it has.
@@ -79,10 +81,10 @@ First review
      - One arrival target for every register leaf, about 450 ps within 40 ps,
        and port registers within 30 ps of their mean.
      - flat timing across the hierarchy (``make check-flat-timing``, run
-       top-route-9): setup and hold met at SS and FF, every register at
-       452.0 ps mean from the port at SS, skew 83.7 ps; the top's own
-       sign-off clocks check is open (port registers 1 to 3 ps over at TT
-       and FF, signoff/pending)
+       make-signoff-3 of release 1.0): setup and hold met at SS and FF
+       (+22.4 ps and +6.0 ps), every register at 461.2 ps mean from the port
+       at SS, skew 63.9 ps; the top's own sign-off clocks check in the same
+       run: port registers within 16.1 ps of their mean, against 44.45 ps
    * - R8
      - At 5 or 7 pixels a lane the throughput limit has no spare cycle and
        pixel pairs split.
@@ -105,7 +107,8 @@ First review
      - routed sign-off of each level at SS with the tree, 5% derates and
        30 ps of uncertainty (runs partitions-route-4: lane +19.5 ps, decode
        +13.1 ps), and flat timing across the hierarchy with every level's
-       extracted wires (run top-route-9: +1.0 ps at SS)
+       extracted wires (run make-signoff-3 of release 1.0: +22.4 ps at SS,
+       +23.7 ps in the guard revision)
 
 Second review
 -------------
@@ -149,8 +152,9 @@ Second review
        The configuration reset is synchronized on ``core_clk``, so it works
        while ``cfg_clk`` runs at the core rate.
      - bench runs ``core_reset`` and ``cfg_reset``; four-state simulation
-       (``make check-four-state``); the crossing check of sign-off, not run
-       yet
+       (``make check-four-state``); sign-off's crossings check, which
+       passed in the release run of every level of both revisions (run
+       make-signoff-3 of release 1.0)
    * - S5
      - With consecutive rows in one SRAM, draining one residual-16 tile while
        the next arrives needs 256 accesses through one port.
@@ -165,6 +169,143 @@ Second review
      - Only R0, R180, MX and MY. The staging SRAMs sit at the decode
        partition's west and east ends, pins facing the centre.
      - floorplan check in CI, seen to fail on an SRAM turned R90
+
+Third review: SRAM clock gates
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The gate's enable at SS: a register (R2) in the lane and a register
+       through two gates in the decode partition, against a gate clock pin
+       that leads the registers. No failure, but the plan gave neither the
+       lead nor the slack.
+     - none
+     - The plan's SRAM clock table gives the measured lead and the worst
+       enable slack at SS.
+     - sign-off's slack check in the func mode at SS, which times every
+       gate's enable as a clock-gating check (run partitions-route-5)
+   * - G2
+     - A read in the first cycle after a core reset ends. The R2 enables
+       are 0 through the reset, which lasts at least four cycles, so every
+       gate's latch holds 0 at release, and the first read's enable is
+       latched in the low phase before its bank edge. No failure.
+     - none
+     - None.
+     - bench runs ``core_reset`` and ``ds_saturate`` on the RTL and on the
+       synthesized and final netlists (sign-off's bench and gatesim checks)
+   * - G3
+     - Shift mode holds ``scan_enable`` at 1, and OpenSTA passes no edge
+       through a gate whose test enable is held at 1, so the SRAM pins and
+       every register behind a gate could go untimed in that mode without
+       an error.
+     - high
+     - Sign-off times the registers and SRAM pins behind such gates in its
+       own modes, and its constrained check fails on any unclocked
+       endpoint. The flow leaves ``scan_enable`` free, so its repair sees
+       the edges through the gates too.
+     - sign-off's constrained and slack checks in the shift mode at every
+       level (run partitions-route-5, and the release run of release 1.1)
+   * - G4
+     - Neither sign-off mode times the gates' test enable pins, because
+       both hold ``scan_enable`` constant, so the change from shift to
+       capture is timed only in the flow.
+     - low
+     - As for every clock gate of release 1.0, the flow times the func
+       constraints with ``scan_enable`` free and its 380 ps budget, which
+       includes the test enable pins of all gates, and its final report
+       reads them.
+     - the flow's timing with ``scan_enable`` free after routing
+       (run partitions-route-5); no sign-off mode times them, which stays a
+       limit of the sign-off modes
+   * - G5
+     - A depth/stencil read and a loader write in one bank and cycle now
+       take their edges from two gates, so the read-before-write order at
+       one address would rest on the skew between ``rclk`` and ``wclk``.
+     - medium
+     - At one address the order is free ("Perpignan-DTL interface",
+       where requests meet), since the loader writes only a slot that is
+       loading, whose reads return undefined data. The two gates of a bank
+       share one clock buffer, so ``rclk`` and ``wclk`` differ by under a
+       picosecond, and reads and writes at other addresses do not
+       interact.
+     - bench runs ``workload`` and ``ds_saturate`` on RTL and netlists; the
+       flow's SRAM clock report, which gives each pin's arrival (run
+       partitions-route-5)
+   * - G6
+     - The guard revision's loader win. The guard drops ``ds_req_ready``,
+       and the base arbitration gives the free bank cycle to the held
+       write, whose enable then opens the write gate. No failure.
+     - none
+     - None.
+     - the guard revision's bench runs ``guard_four``, ``guard_three``,
+       ``guard_reset`` and ``guard_saturate`` on the patched RTL and on the
+       ECO netlist (run lane-guard-2)
+   * - G7
+     - The gate adds its delay to the SRAM clock. With a small gate
+       (``ICGx2`` RVT, 109 ps at SS into the 25 fF pin) the lane's SRAM
+       pins came 72 to 75 ps after the registers' mean at SS, and the
+       hold repair ran out of buffers.
+     - medium
+     - The SRAM gates are ``ICGx8DC`` SLVT (28 ps at SS, 25 ps of slew at
+       TT), in a wrapper of their own. In the lane, each SRAM's buffer
+       takes the net three levels above the nearest leaf and stands beside
+       that net's driver, so that the gates get the early edge and the
+       tree keeps its load.
+     - the flow's SRAM clock report after the tree and after routing, at
+       SS, TT and FF (run partitions-route-5)
+   * - G8
+     - The SRAMs are unclocked between taking the gates off the clock net
+       and hanging them on the tree, and a repair in between would miss
+       their paths.
+     - low
+     - ``cts_post.tcl`` hangs the gates first, before any repair of the
+       tree step.
+     - the tree step's log, which lists each SRAM hung before the repair
+       (run partitions-route-5)
+   * - G9
+     - The SRAM buffers add load to a net of the built tree, which could
+       move the registers' insertion, skew and port registers.
+     - low
+     - The buffers stand beside the driver of the net that they tap, so
+       the net gains only the input of one buffer an SRAM. Sign-off's
+       clocks check judges the registers and their port registers.
+     - sign-off's clocks check on the routed partitions (run
+       partitions-route-5)
+   * - G10
+     - A gate enable tied to 1 changes no data or port, so such a mutant
+       survives every functional test.
+     - medium
+     - The power goal on the sustained workload is the test of the gates:
+       a read gate held open costs about 2.8 mW, and the lane's goal
+       leaves less margin than that. A write gate held open costs about
+       0.6 mW, which the goal does not catch. That weakness stays, since
+       the bench is frozen for the power work.
+     - sign-off's power goal (run partitions-route-5); no functional test
+   * - G11
+     - A weak gate far from its SRAM would give the SRAM pin a slow edge.
+     - low
+     - The gate's size (G7), and the placer puts each gate between its
+       enable register and its SRAM pin. The flow's final report gives the
+       slew at each SRAM clock pin.
+     - the flow's final report at TT (run partitions-route-5) and sign-off's
+       clocks and electrical checks
+   * - G12
+     - Synthesis merges the two banks' equal read enable registers, and
+       might merge their gates as well, so that one gate drives two SRAMs.
+     - low
+     - The gates stay one a pin in the netlist (eight in a lane, two in the
+       decode partition), and ``cts_pre.tcl`` hangs a gate shared by two
+       SRAMs once, with both SRAMs behind it.
+     - the tree step's log, eight gate clock pins in the lane and two in
+       the decode partition (run partitions-route-5)
 
 Findings of the design team
 ---------------------------

@@ -562,17 +562,72 @@ The figures are the builder's estimates at SS after the tree, before repair.
 SRAM clocks
 ~~~~~~~~~~~
 
+Each SRAM clock pin sits behind a clock gate of its own
+(``dtl_sram_clock_gate``; "Perpignan-DTL specification", SRAM clocks), whose
+enable is the access enable that the SRAM pin samples at the same edge and
+whose test enable is ``scan_enable``. A lane has eight such gates, two a
+bank (``rclk``, ``wclk``), and the decode partition has two, one a staging
+SRAM. Synthesis merges equal enable registers, so the read gates of the two
+banks of a pair share one register, but each gate drives one pin.
+
+The gate is ``ICGx8DC_ASAP7_75t_SL``, which drives the 25 fF SRAM clock pin
+in 28 ps at SS with 25 ps of slew at TT. The ``ICGx2_ASAP7_75t_R`` of the
+other clock gates took 109 ps and 121 ps of slew there, against sign-off's
+60 ps for a clock pin at TT, and with it the lane's SRAMs were clocked 72 to
+75 ps after the registers' mean at SS, so the hold repair ran out of buffers
+(RSZ-0060).
+
 The tree builder would put the SRAMs on a macro tree of their own, balanced
-apart from the registers, so ``cts_pre.tcl`` takes the SRAM clock pins off
-the clock net first. After the tree, ``flow/scripts/cts_post.tcl`` gives each
-SRAM a buffer of the tree's type, beside its pins and clear of the row halo.
-The buffer's input is the net two levels above the nearest leaf of the
-ungated tree (``DTL_SRAM_CLOCK_LEVEL``), so each SRAM is clocked ahead of the
-registers' mean, by 15 to 19 ps at SS and 9 to 13 ps at FF in the lane, and by
-34 to 36 ps and 18 to 20 ps in the decode partition. Every SRAM input has a
-hold time of 50 ps at every corner, and the early clock meets most of it
-without hold buffers. Setup into the SRAMs keeps 409 ps in the lane and
-156 ps in the decode partition after routing.
+apart from the registers, so ``cts_pre.tcl`` takes the gates' clock pins off
+the clock net first; each gate keeps its SRAM pin. After the tree,
+``flow/scripts/cts_post.tcl`` gives each SRAM a buffer of the tree's type,
+before any repair. The buffer's input is the net ``DTL_SRAM_CLOCK_LEVEL``
+levels above the nearest leaf of the ungated tree, and it stands beside that
+net's driver, so that the tree's net gains only one buffer input and the
+buffer drives the wire to the gates. The level is 3 in the lane (the root
+net of the register tree) and 2 in the decode partition. Without gates the
+level was 2 in both, with the buffer beside the SRAM's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Why
+   * - SRAM pin arrival against the registers' mean
+     - at most a few ps later, at every corner
+     - every SRAM input has a hold time of 50 ps at every corner, and a
+       late SRAM clock turns into hold buffers on the R2 outputs; an early
+       one costs the write paths (440 ps budget) and the read paths
+       (460 ps) only the difference
+   * - gate enable setup at SS
+     - met; the enable is a register (R2) in the lane and a register
+       through two gates in the decode partition
+     - the gate's clock pin leads the registers by the buffer stages
+       skipped, which the 520 ps budget for a clock-gate enable covers
+   * - gate enable hold
+     - met at every corner
+     - the enable is launched at the registers' arrival and captured at the
+       gate's earlier clock pin
+   * - slew at the SRAM clock pins
+     - 60 ps at TT, as at any clock pin
+     - sign-off's clocks check
+   * - insertion delay and skew
+     - unchanged (table above)
+     - they are figures of the registers, and the SRAM clocks hang on the
+       built tree
+
+In shift mode ``scan_enable`` opens every gate, so the SRAMs see every edge
+as without gates. OpenSTA passes no rising edge through a gate whose test
+enable is held at 1 by case analysis, which is why the flow leaves
+``scan_enable`` free (``SCAN_ENABLE_FREE``). Sign-off times the paths behind
+the gates in its shift mode itself.
+
+The SRAM inputs, the input ports and the scan links take most of the hold
+buffers, and the lane's repair needs more than the resizer's default cap
+(20% of the cells), so ``DTL_HOLD_BUFFER_PERCENT`` is 40 in the lane and 30
+in the decode partition. The measured arrivals and hold buffer counts are in
+the run records (runs power-1 and partitions-route-5).
 
 Top clock structure
 ~~~~~~~~~~~~~~~~~~~

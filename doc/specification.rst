@@ -43,7 +43,7 @@ Structure
 
 The lane is hardened once and placed four times. SRAMs, clock gates and
 synchronizers sit behind the wrappers ``dtl_bank_ram``, ``dtl_stage_ram``,
-``dtl_clock_gate`` and ``dtl_reset_sync``.
+``dtl_clock_gate``, ``dtl_sram_clock_gate`` and ``dtl_reset_sync``.
 
 The sizing parameter ``LANE_PIXELS`` (package ``dtl_pkg``) is the number of
 pixels that one lane writes per cycle. It takes the values 4 and 8 and is set
@@ -527,6 +527,49 @@ reset with the rest of the design. After the core reset ends, the first
 rising edge of ``cfg_clk`` comes one ``core_clk`` edge after the core logic
 leaves reset, and the phase then repeats every two cycles. In shift mode
 ``scan_enable`` holds the gate open.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin takes a rising edge only in a cycle in which its SRAM
+acts, so that an SRAM idle in a cycle draws no clock power in it. The gates
+sit behind the SRAM wrappers, one ``dtl_sram_clock_gate`` a pin, and each takes
+the enable that the SRAM pin itself samples at that edge, with
+``scan_enable`` as its test enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Gate enable
+     - Source
+   * - bank ``rclk``
+     - bank read enable (``ren_in``)
+     - register in R2 (lane arbiter)
+   * - bank ``wclk``
+     - bank write enable (``wen_in``)
+     - register in R2 (lane arbiter)
+   * - staging ``clk``
+     - SRAM enable (``ce_in``)
+     - the registered read request, or a write from the write buffer's
+       registers through two gates
+
+The SRAM models act only at an edge whose enable is high, so the gated edges
+are exactly those that change an SRAM's state or read data, and the contents,
+read data and timing of every access are those of the ungated design. No port
+moves: the read latency of the depth/stencil port, the staging store's
+drain and the loader's bank cycles are as before. A depth/stencil read and a
+loader write to one bank in one cycle open both gates of that bank at the
+same edge. At one address the order of the two stays free, as the interface
+gives for a slot that is loading.
+
+After a core reset ends, the R2 enables leave reset at 0 and the gates stay
+closed until the first request sets one; a read in the first cycle out of
+reset is decoded in R1 and reaches the bank at the next edge, as before. In
+shift mode ``scan_enable`` holds every gate open, and the SRAM enables carry
+whatever the chains shift, as before; no SRAM is on a chain. The guard
+revision's loader win changes only which write reaches the bank enable
+register, and the write gate follows that register.
 
 Resets
 ------

@@ -32,3 +32,20 @@ module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 
 endmodule
+
+// SRAM clock gate, the same latch and gate as above
+module ICGx8DC_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable <= ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -64,7 +64,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(DTL_ROOT)/flow/scripts/cts_post.tcl
 export DTL_CLOCK_INSERTION = 180 260
-export DTL_SRAM_CLOCK_LEVEL = 2
+export DTL_SRAM_CLOCK_LEVEL = 3
+# The lane's hold repair needs more buffers than the resizer's default cap
+# (RSZ-0060 at 5,109, with the SRAM clocks behind their gates)
+export DTL_HOLD_BUFFER_PERCENT = 40
 # Detailed routing took 6 ps of the hold margin, and flat timing at the top
 # reads hold inside a block a few ps worse
 export HOLD_SLACK_MARGIN = 15

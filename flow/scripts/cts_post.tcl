@@ -60,22 +60,30 @@ set leaves [lmap leaf [dict keys $leaves] {
 }]
 puts "Found [llength $leaves] leaf buffers outside the clock gates"
 
-# Hang each SRAM on the register tree through a buffer of its own. The buffer
-# takes its input DTL_SRAM_CLOCK_LEVEL levels above the nearest leaf, so the
-# SRAM clock arrives earlier than the registers' by the levels skipped, which
-# covers most of the 50 ps hold at the SRAM inputs. Setup into the SRAMs has
-# well over 100 ps to spare.
+# Hang each SRAM on the register tree DTL_SRAM_CLOCK_LEVEL levels above the
+# nearest leaf of the free tree, so that the SRAM clock arrives earlier than
+# the registers' by the levels skipped, which covers most of the 50 ps hold at
+# the SRAM inputs. Setup into the SRAMs has well over 100 ps to spare. Each
+# SRAM gets a buffer of the tree's type on that net. Where its clock pins are
+# behind clock gates of their own (cts_pre.tcl), the buffer drives the gates'
+# clock pins and stands beside the net's driver, so that the net keeps its
+# load and the buffer drives the wire to the gates. Otherwise it drives the
+# SRAM's pins and stands beside them.
 set sram_clocks [dict create]
 foreach iterm $::sram_clock_pins {
-  dict lappend sram_clocks [$iterm getInst] $iterm
+  dict lappend sram_clocks [dict get $::sram_clock_owner $iterm] $iterm
 }
 set offset [ord::microns_to_dbu 3.0]
 set index 0
 dict for {sram pins} $sram_clocks {
-  # Centre of the SRAM's clock pins
+  # Centre of the pins to be clocked
   set xs {}
   set ys {}
+  set gated 0
   foreach iterm $pins {
+    if {[$iterm getInst] ne $sram} {
+      set gated 1
+    }
     lassign [box_centre [$iterm getBBox]] x y
     lappend xs $x
     lappend ys $y
@@ -105,20 +113,29 @@ dict for {sram pins} $sram_clocks {
     set tap [input_net [$driver getInst]]
   }
 
-  # Place the buffer past the 2 um row halo, on the SRAM's pin side
-  set sram_box [$sram getBBox]
-  if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
-    set x [expr {[$sram_box xMin] - $offset}]
+  # Place the buffer beside the tap's driver, or past the 2 um row halo on the
+  # SRAM's pin side
+  if {$gated} {
+    lassign [box_centre [[[$tap getFirstOutput] getInst] getBBox]] x pin_y
   } else {
-    set x [expr {[$sram_box xMax] + $offset}]
+    set sram_box [$sram getBBox]
+    if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+      set x [expr {[$sram_box xMin] - $offset}]
+    } else {
+      set x [expr {[$sram_box xMax] + $offset}]
+    }
   }
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   set buffer [add_buffer [$nearest getMaster] "sram_clock_buffer_$index" $tap $net $x $pin_y]
   foreach iterm $pins {
     $iterm connect $net
+    if {$gated} {
+      [[[$iterm getInst] findITerm GCLK] getNet] setSigType CLOCK
+    }
   }
-  puts "Hung [$sram getName] on [$tap getName] through [$buffer getName], [llength $pins] pins"
+  puts "Hung [$sram getName] on [$tap getName] through [$buffer getName],\
+    [llength $pins] [expr {$gated ? {gate} : {SRAM}}] clock pins"
   incr index
 }
 

@@ -94,8 +94,9 @@ if {$mode eq "func"} {
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set arrival [sta::time_sta_ui [dict get \
         [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]]
-      report_line [format "    %s at %.1f ps, %.1f ps from the mean" [get_full_name $pin] \
-        $arrival [expr {$arrival - $mean}]]
+      set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]
+      report_line [format "    %s at %.1f ps, %.1f ps from the mean, slew %.1f ps" [get_full_name $pin] \
+        $arrival [expr {$arrival - $mean}] $slew]
     }
   }
 

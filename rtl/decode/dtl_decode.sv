@@ -187,6 +187,7 @@ module dtl_decode (
   dtl_decode_stage u_stage (
     .clk(core_clk),
     .reset(reset),
+    .scan_enable(scan_enable),
     .tile_start(tile_start),
     .tile_generation(tile_generation),
     .write_valid(write_valid),

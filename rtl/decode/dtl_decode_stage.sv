@@ -2,6 +2,7 @@
 module dtl_decode_stage (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_enable,
 
   input  logic [3:0]          tile_start,
   input  logic [3:0]          tile_generation,
@@ -130,6 +131,7 @@ module dtl_decode_stage (
   for (genvar ram = 0; ram < 2; ram++) begin : gen_ram
     dtl_stage_ram u_ram (
       .clk(clk),
+      .scan_enable(scan_enable),
       .enable(read_select[ram] | ram_write[ram]),
       .write(ram_write[ram]),
       .address(read_select[ram] ? read_address : candidate_row[8:1]),

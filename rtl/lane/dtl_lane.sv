@@ -321,6 +321,7 @@ module dtl_lane #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     dtl_bank_ram u_bank (
       .clk(core_clk),
+      .scan_enable(scan_enable),
       .read_enable(bank_read_enable[bank]),
       .read_address(bank_read_address),
       .read_data(bank_read_data[bank]),
