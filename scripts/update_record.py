@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Refresh a level's rows of runs/signoff.csv from its last sign-off run."""
+import csv
+import json
+import sys
+from pathlib import Path
+
+RECORD = Path("runs/signoff.csv")
+
+
+def fail(message):
+    print(f"FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) < 2:
+        fail("usage: update_record.py LEVEL [SIGNOFF_OUT]")
+    level = sys.argv[1]
+    out = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("build/signoff") / level
+    try:
+        report = json.loads((out / "report.json").read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {out}/report.json: {error}")
+    figures = report.get("figures", {})
+
+    # Keep the figures that the record already holds for the level
+    with RECORD.open() as handle:
+        rows = list(csv.reader(handle))
+    if rows[0] != ["name", "figure", "value"]:
+        fail(f"{RECORD} has no header")
+    names = [figure for name, figure, _ in rows[1:] if name == level]
+    if not names:
+        fail(f"{RECORD} holds no figure of {level}")
+    missing = [figure for figure in names if figure not in figures]
+    if missing:
+        fail(f"{out}/report.json has no {', '.join(missing)}")
+
+    # Write the new values in place
+    for row in rows[1:]:
+        if row[0] == level:
+            old = row[2]
+            row[2] = f"{figures[row[1]]:.6g}"
+            if row[2] != old:
+                print(f"{level} {row[1]}: {old} -> {row[2]}")
+    with RECORD.open("w", newline="") as handle:
+        csv.writer(handle, lineterminator="\n").writerows(rows)
+
+
+if __name__ == "__main__":
+    main()
