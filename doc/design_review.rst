@@ -307,6 +307,38 @@ Third review: SRAM clock gates
      - the tree step's log, eight gate clock pins in the lane and two in
        the decode partition (run partitions-route-5)
 
+Findings on release 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The covers of S4, R7 and R10 named runs and open items of the first
+       full pass (the crossing check not run yet, run top-route-9 and its
+       open clocks item, +1.0 ps of flat setup), which no longer held.
+     - low
+     - Each cover names the runs of the current release.
+     - this table
+   * - H2
+     - The lane pads each ``ds_req_*`` input with seven hold buffers, about
+       200 ps at SS, and flat timing reads +98.7 ps of hold on that
+       interface at SS, so the padding looked stacked at two levels.
+     - low
+     - None. The top adds no hold buffer on those pins (one port buffer
+       each), and at FF, where hold binds, the seven buffers are about
+       70 ps and flat timing keeps +18.8 ps, about the flow's 20 ps pin
+       margin. The padding costs about 0.1 mW a lane. The plan's hold
+       margins give the arithmetic.
+     - release 1.0 rebuilt with flat timing at SS and FF, and the pin
+       chains traced in the routed lane and top (run power-1)
+
 Findings of the design team
 ---------------------------
 

@@ -407,13 +407,25 @@ lane kept 6.8 ps at its own sign-off.
      - Kept at sign-off
    * - ``dtl_lane``, ``dtl_decode``
      - 15, and 35 at the pins
-     - +5.5 ps and +3.6 ps inside the partitions (run partitions-route-4);
-       at the pins in flat timing at FF, +16.1 ps on ``ds_`` inputs and
-       +14.9 ps on ``axi_`` inputs (run top-route-9)
+     - +10.7 ps and +9.2 ps inside the partitions (run partitions-route-5);
+       at the lanes' ``ds_`` inputs in flat timing, +18.8 ps at FF and
+       +98.7 ps at SS (release 1.0, run power-1)
    * - ``dtl_top``
      - 15, and 15 on the cfg_clk paths in their own sessions
-     - +6.0 ps at FF in flat timing; -2.4 ps at TT on one cfg_clk path in
-       the top's own sign-off, open (run top-route-9)
+     - +9.5 ps or more at every corner in the top's own sign-off, +6.0 ps at
+       FF in flat timing (release 1.0, run make-signoff-3)
+
+The depth/stencil inputs show how the margins add up. The top drives each
+``ds_req_*`` pin of a lane from its port strip through one buffer and no hold
+buffer. Each lane pads every such input with six to eight hold buffers (seven
+on most), about 200 ps at SS but about 70 ps at FF, where the hold check
+binds. That is the register's hold time, its clock's lateness against the
+mean, the derates, the 8 ps of uncertainty and the 35 ps that the flow adds.
+Flat timing then reads +98.7 ps of hold on the interface at SS and +18.8 ps
+at FF (run power-1), so the padding that looks stacked at SS is what the fast
+corner needs, and the pin margin of 20 ps is all that stands above the
+specification's budget and the top's own derates. The margin therefore
+stays.
 
 The guard revision's ECO adds its cells at the lane's depth/stencil port and
 re-routes the nets that it touches, among them some ``ds_req_*`` inputs. A

@@ -89,7 +89,7 @@ save about 0.6 mW a lane by the shares above.
     Hold buffers: 4917                Hold buffers: 3010
       flop to other          245        flop to other              9
       flop to scan input    2541        flop to scan input      2057
-      logic to SRAM          216        logic to other           425
+      logic to macro pin     216        logic to other           425
       logic to other         836        port to other            515
       port to other         1072        port to scan input         4
       port to scan input       7
@@ -105,8 +105,32 @@ Leakage is 0.57 mW in the lane at the typical corner, 1% of its power, so
 trading SLVT and LVT cells for RVT where slack allows can save a few tenths
 of a milliwatt at most.
 
-What was not measured here
---------------------------
+Top and the depth/stencil interface
+-----------------------------------
 
-The top was rebuilt from the same clone and is recorded with the hold buffers
-at the depth/stencil interface in run top-route-16.
+The top was rebuilt on those partitions from the same clone (``make
+abstracts top-place top-cts top-route top-final``), and flat timing ran on
+all three levels (``make check-flat-timing CHECK_STAGE=6_final``). Its power
+group gives the top's own 2.19 mW (clock 1.49, sequential 0.37,
+combinational 0.32, leakage 0.01), which with four lanes and the decode
+partition at their own runs' power makes 4 x 52.45 + 24.23 + 2.19 =
+236.2 mW, the release figure. The power group alone does not add the
+partitions, since it reads them from their whole runs.
+
+Flat timing repeats release 1.0 (setup +22.4 ps at SS, hold +9.7 ps at SS
+and +6.0 ps at FF) and gives the depth/stencil inputs their own figures:
+
+.. code-block:: text
+
+    slow func   Interface ds_in    setup 150.8 ps hold 98.7 ps
+    fast func   Interface ds_in    setup 323.1 ps hold 18.8 ps
+
+The top drives every lane's ``ds_req_*`` pins from its port strip through
+one ``BUFx2`` and no hold buffer (142 pins a lane, as traced in the routed
+top). Inside the lane, 139 of the 142 inputs carry seven hold buffers and
+three carry eight, ``ds_req_quad[0]`` among the seven. Seven buffers take
+about 200 ps at SS but about 70 ps at FF, where hold binds: the hold of
++98.7 ps at SS is the slow corner's reading of padding that the fast corner
+needs, and at FF the interface keeps +18.8 ps, about the flow's 20 ps pin
+margin. The hold buffers of the whole lane take 0.45 mW, so this padding
+costs about 0.1 mW a lane.
