@@ -1,8 +1,8 @@
 # Hold buffer census
 
 # Count the hold buffers of a routed level by where each chain starts (a
-# port, a flop's QN, other logic) and what it ends on (a scan input, an SRAM
-# pin, a port, anything else)
+# port, a flop's QN, other logic) and what it ends on (a scan input, an SRAM or
+# partition pin, a port, anything else)
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
       if {[is_hold $load]} {
         lappend frontier [[$load getFirstOutput] getNet]
       } elseif {[[$load getMaster] isBlock]} {
-        set sink SRAM
+        set sink "macro pin"
       } elseif {[[$iterm getMTerm] getName] eq "SI"} {
         set sink "scan input"
       }
