@@ -272,6 +272,33 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - same figures as partitions-route-4, lane-guard-1 and top-route-15; 158 minutes; release 1.0
+   * - power-1
+     - ``dtl_lane``, ``dtl_decode``, ``dtl_top`` (release 1.0)
+     - rebuilt from a clean clone, power group, flat timing
+     - flat +22.4
+     - 0
+     - flat +9.7 (SS), +6.0 (FF)
+     - 0
+     - not checked
+     - 52.45, 24.23 and 2.19 mW (top's own); 236.2 mW in all
+   * - partitions-route-5
+     - ``dtl_lane``, ``dtl_decode``
+     - SRAM clock gates, routed, GDS, whole sign-off
+     - +56.1, +22.2
+     - 0
+     - +10.7, +9.2
+     - 0
+     - 0
+     - 38.81 and 20.61 mW; only the record failed, against release 1.0
+   * - make-signoff-4
+     - every level of both revisions, from a fresh clone
+     - RTL to GDS, release runs, hand-off, project checks
+     - +56.1, +22.2, +51.3
+     - 0
+     - +10.7, +9.2, -0.6 (top, TT)
+     - 0
+     - 0 (sign-off)
+     - partitions pass after the record was refreshed; tops fail hold by 0.6 ps; top 178.19 mW
 
 Records
 -------
@@ -307,3 +334,5 @@ Records
    top-route-15
    make-signoff-3
    power-1
+   partitions-route-5
+   make-signoff-4

@@ -16,7 +16,16 @@ databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
-**Status: release 1.0, commit `3616e63`.** One `make signoff` from a fresh
+**Status of the power work (release 1.1, not yet released).** The SRAM
+clock gates bring the workload's power to 38.81 mW a lane (release 1.0:
+52.45, goal 41.0), 20.61 mW in the decode partition (24.23, goal 21.5) and
+178.19 mW at the top (236.2, goal 188.0), in run make-signoff-4 from a fresh
+clone. Both partitions and the guard lane pass their release runs there; the
+tops miss hold by 0.6 ps at TT on one scan path, which stands in
+`tb/pending` with the guard top's open items. Release 1.0 is rebuilt from
+its commit: `git checkout 3616e63 && make signoff` in a fresh clone.
+
+**Release 1.0, commit `3616e63`.** One `make signoff` from a fresh
 clone of that commit (run make-signoff-3, 20:17 to 22:55 UTC) built both
 revisions from their RTL and gave SIGNOFF PASS in the release run (`signoff
 run --release`: every check, nothing open) of every level: `dtl_lane`,
@@ -27,7 +36,7 @@ partitions-route-4, lane-guard-1 and top-route-15, which the table below
 gives: top setup +46.9 ps at SS, hold +9.5 ps or more at every corner, port
 registers at most 16.1 ps from their mean against 44.45 ps, static drop
 0.82%; flat timing meets setup (+22.4 ps base, +23.7 ps guard, at SS) and
-hold (+6.0 ps at FF) across the hierarchy. The open-item list (`tb/pending`) holds no item of the design.
+hold (+6.0 ps at FF) across the hierarchy. 
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
