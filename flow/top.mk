@@ -97,11 +97,13 @@ top-route:
 	$(MAKE) --no-print-directory top-route-repair
 
 # The repair runs with both corners on the filled database, then with the
-# slow and the fast corner alone on its result, for the hold of every path
+# typical, the slow and the fast corner alone on its result, for the hold of
+# every path. The typical session comes first, since a repair routes every net
+# again, and the two others then judge the final wires.
 top-route-repair:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
 	  DTL_REPAIR_INPUT=5_3_fillcell
-	@for corner in slow fast; do \
+	@for corner in typ slow fast; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair_$$corner \
 	    DTL_REPAIR_INPUT=5_route CORNERS=$$corner || exit 1; \
 	done

@@ -78,6 +78,8 @@ load_ff = 4
 # The guard lane's views and layout in the routed top of the base revision
 [[macro]]
 name = "dtl_lane"
+# The guard lane's own run judges this GDS, under the name dtl_lane_guard
+report = "build/signoff/dtl_lane_guard/report.json"
 lef = "build/flow/abstracts-guard/dtl_lane.lef"
 gds = "build/flow/dtl_lane/results/asap7/dtl_lane/guard/6_final.gds"
 lib = { slow = "build/flow/abstracts-guard/dtl_lane_slow.lib", typical = "build/flow/abstracts-guard/dtl_lane_typ.lib", fast = "build/flow/abstracts-guard/dtl_lane_fast.lib" }

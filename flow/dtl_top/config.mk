@@ -24,6 +24,8 @@ export SYNTH_HIERARCHICAL = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DTL_ABSTRACTS)/dtl_lane_slow.lib $(DTL_ABSTRACTS)/dtl_decode_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DTL_ABSTRACTS)/dtl_lane_fast.lib $(DTL_ABSTRACTS)/dtl_decode_fast.lib
+# The typical corner is loaded only by the hold repair on the routed top
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DTL_ABSTRACTS)/dtl_lane_typ.lib $(DTL_ABSTRACTS)/dtl_decode_typ.lib
 export DTL_CONSTRAINTS = $(DTL_ROOT)/flow/constraints
 export SCAN_ENABLE_FREE = 1
 export LAYER_PARASITICS_FILE = $(DTL_ROOT)/flow/scripts/top_setrc.tcl
@@ -109,10 +111,8 @@ export SETUP_SLACK_MARGIN = 40
 export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
 # Hold margin of the repair sessions on the routed top with one corner each
-# (top_route_repair.tcl). The typical corner, which no session times, read
-# 1.0 ps below the slow one on the one cfg_clk path that missed (run
-# top-route-9), and the stage's extraction read setup 6 ps away from
-# sign-off's.
+# (top_route_repair.tcl), for the difference between the stage's extraction
+# and sign-off's, which read setup 6 ps apart (run top-route-9)
 export DTL_ROUTED_HOLD_MARGIN = 5
 
 # Routing: slew, setup and hold repair on global routing in a hook of its

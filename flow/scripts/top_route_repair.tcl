@@ -1,14 +1,15 @@
 # Repair on the routed top
 #
-# The stage runs three times. The first session loads both corners, reads the
+# The stage runs four times. The first session loads both corners, reads the
 # filled database and repairs electrical limits, setup and hold but on the
-# cfg_clk paths. Two more sessions then load one corner each, slow and then
-# fast, read the first one's database and repair hold on every path, the
+# cfg_clk paths. Three more sessions then load one corner each, typical, slow
+# and fast, read the previous database and repair hold on every path, the
 # cfg_clk paths among them, which only a session with one corner times right.
 # Before the tree, the cfg_clk hold sessions time those paths on placement
 # estimates, which put one of them 39 ps above sign-off's figure at SS (run
-# top-route-9: +37.4 ps there, -1.4 ps at sign-off). Each session copies its
-# input when nothing misses.
+# top-route-9: +37.4 ps there, -1.4 ps at sign-off). The typical session was
+# added when a scan path that both others passed missed by 0.6 ps at TT (run
+# make-signoff-4). Each session copies its input when nothing misses.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set input $::env(DTL_REPAIR_INPUT)
@@ -92,8 +93,7 @@ set before [repair_figures before $apart]
 # sign-off's limit only. Held to the flow's 40 ps margin, the repair stopped on
 # a net that its global route did not join (RSZ-0074, run top-route-10).
 # The sessions of one corner repair hold to DTL_ROUTED_HOLD_MARGIN ps, which
-# covers the typical corner, where no session times, and the difference
-# between this extraction and sign-off's.
+# covers the difference between this extraction and sign-off's.
 set setup_margin 0
 set hold_margin [expr {$one_corner ? $::env(DTL_ROUTED_HOLD_MARGIN) : 0}]
 if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin
