@@ -1491,15 +1491,19 @@ top-route-repair-1). It then fills, joins the supplies, writes
 from cfg_clk's registers are left out of its figures and repairs, since with
 both corners loaded cfg_clk takes the wrong latency.
 
-Two more sessions of the same script then load the slow and then the fast
-corner alone, read the committed constraints as sign-off does, extract the
-first session's database and repair hold on every path, cfg_clk's among them,
-to 5 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way, or keep the database
-when nothing misses. The margin covers the typical corner, which no session
-times (1.0 ps below SS on the path that missed in run top-route-9), and the
-difference between this extraction and sign-off's (the stage read that path
-at -7.3 ps where sign-off read -1.4 ps). Each session that repairs routes
-every signal net again, about ten minutes.
+Three more sessions of the same script then load the typical, the slow and
+the fast corner alone, read the committed constraints as sign-off does,
+extract the previous session's database and repair hold on every path,
+cfg_clk's among them, to 5 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way,
+or keep the database when nothing misses. The margin covers the difference
+between this extraction and sign-off's, which runs both ways: the stage read
+the path that missed in run top-route-9 at -7.3 ps where sign-off read
+-1.4 ps, and the path from ``scan_in[0]`` into a cfg_clk register that
+missed in run make-signoff-4 at +3.8 ps at TT where sign-off read -0.6 ps.
+That miss was at TT, which no session timed then, so the typical session was
+added. It comes first, since a session that repairs routes every signal net
+again (about fifteen minutes on this top), and the slow and fast sessions
+then judge the final wires.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
