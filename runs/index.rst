@@ -299,6 +299,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - partitions pass after the record was refreshed; tops fail hold by 0.6 ps; top 178.19 mW
+   * - make-signoff-5
+     - every level of both revisions, from a fresh clone
+     - RTL to GDS, release runs, hand-off, project checks
+     - +56.1, +22.2, +48.7
+     - 0
+     - +10.7, +9.2, +7.5
+     - 0
+     - 0 (sign-off)
+     - release 1.1: SIGNOFF PASS at all five levels; 38.81, 20.61 and 178.19 mW
 
 Records
 -------
@@ -336,3 +345,4 @@ Records
    power-1
    partitions-route-5
    make-signoff-4
+   make-signoff-5
