@@ -11,32 +11,39 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Routed top (run top-route-15), drawn from the routed top and partition
+*Routed top (run make-signoff-5), drawn from the routed top and partition
 databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
-**Status of the power work (release 1.1, not yet released).** The SRAM
-clock gates bring the workload's power to 38.81 mW a lane (release 1.0:
-52.45, goal 41.0), 20.61 mW in the decode partition (24.23, goal 21.5) and
-178.19 mW at the top (236.2, goal 188.0), in run make-signoff-4 from a fresh
-clone. Both partitions and the guard lane pass their release runs there; the
-tops miss hold by 0.6 ps at TT on one scan path, which stands in
-`tb/pending` with the guard top's open items. Release 1.0 is rebuilt from
-its commit: `git checkout 3616e63 && make signoff` in a fresh clone.
+**Release 1.1, commit `0b25c89`.** One `make signoff` from a fresh clone
+(run make-signoff-5) built both revisions from their RTL and gave SIGNOFF
+PASS in the release run (`signoff run --release`: every check, nothing open)
+of every level: `dtl_lane`, `dtl_decode`, `dtl_lane_guard`, `dtl_top` and
+`dtl_top_guard`. The hand-off views of both revisions were written, and
+`make checks`, `make checks-guard` and `make test-checks` passed. Release 1.1
+lowers the power on the workload by gating each SRAM's clock pins with its
+registered access enables, with the same clock, function, interface and
+outline as release 1.0. The table below and the one under "Targets and
+results" give that run's figures.
 
-**Release 1.0, commit `3616e63`.** One `make signoff` from a fresh
-clone of that commit (run make-signoff-3, 20:17 to 22:55 UTC) built both
-revisions from their RTL and gave SIGNOFF PASS in the release run (`signoff
-run --release`: every check, nothing open) of every level: `dtl_lane`,
-`dtl_decode`, `dtl_lane_guard`, `dtl_top` and `dtl_top_guard`; the hand-off
-views of both revisions were written, and `make checks`, `make checks-guard`
-and `make test-checks` passed. Its figures equal those of runs
-partitions-route-4, lane-guard-1 and top-route-15, which the table below
-gives: top setup +46.9 ps at SS, hold +9.5 ps or more at every corner, port
-registers at most 16.1 ps from their mean against 44.45 ps, static drop
-0.82%; flat timing meets setup (+22.4 ps base, +23.7 ps guard, at SS) and
-hold (+6.0 ps at FF) across the hierarchy. 
+| Level | Release 1.0 (mW) | Release 1.1 (mW) | Goal (mW) |
+|---|---|---|---|
+| `dtl_lane`, each of four | 52.45 | 38.81 | 41.0 |
+| `dtl_lane_guard` | 52.46 | 38.81 | 41.0 |
+| `dtl_decode` | 24.23 | 20.61 | 21.5 |
+| `dtl_top`, whole design | 236.2 | 178.19 | 188.0 |
+| `dtl_top_guard`, whole design | 236.25 | 178.20 | 188.0 |
+
+Power is sign-off's figure on the workload of the top-level bench (1,703 ns
+at 889 ps, typical corner), and the top counts each partition copy at its
+own run's figure. Release 1.0's figures are those of its record
+(`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
+
+**Release 1.0, commit `3616e63`.** It is rebuilt from its commit:
+`git clone` this repository, `git checkout 3616e63`, and run `make signoff`
+with an empty build folder (run make-signoff-3, 158 minutes, gave SIGNOFF
+PASS at every level of both revisions).
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
@@ -52,25 +59,26 @@ together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +19.5 / +13.1 / +46.9 ps (sign-off); flat +22.4 ps at SS (guard revision +23.7 ps) | partitions-route-4, top-route-15 |
-| `cfg_clk` setup | 1778 ps | within the top's +46.9 ps (sign-off) | top-route-15 |
-| Hold, every corner | >= 0 | lane +5.5 ps, decode +3.6 ps, top +9.7 / +14.8 / +9.5 ps at SS / TT / FF (sign-off); flat +9.7 ps at SS, +6.0 ps at FF | partitions-route-4, top-route-15 |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +56.1 / +22.2 / +48.7 ps (sign-off); flat +37.4 ps at SS (guard revision +38.3 ps) | make-signoff-5 |
+| `cfg_clk` setup | 1778 ps | within the top's +48.7 ps (sign-off) | make-signoff-5 |
+| Hold, every corner | >= 0 | lane +10.7 ps, decode +9.2 ps, top +11.7 / +17.2 / +7.5 ps at SS / TT / FF (sign-off); flat +11.7 ps at SS, +7.5 ps at FF | make-signoff-5 |
+| Power on the workload | lane 41.0 mW, decode 21.5 mW, whole design 188.0 mW | 38.81 mW, 20.61 mW, 178.19 mW (guard revision 38.81 and 178.20 mW) | make-signoff-5 |
 | Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | bench `workload`, guard bench |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 461.2 ps, cfg_clk 472.2 ps from the core_clk port at SS (flat) | top-route-15 |
-| Skew | 100 ps, 80 ps in a partition | 63.9 ps at SS, 65.3 ps at FF across the design (flat); every level passes sign-off's clocks check, the top's port registers at most 16.1 ps (SS) from their mean against 44.45 ps | top-route-15 |
-| SLVT share | at most 32% of cells | lane 6.4% (guard lane 6.4%), decode 4.4%, top 10.5% on the routed levels (`make check-slvt`) | top-route-15, lane-guard-1 |
-| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | top-route-15 |
-| Utilization on the routed database | lanes 46%, decode 52% | 46.2% (guard lane 46.2%), 52.4% (`make check-utilization`) | partitions-route-4, lane-guard-1 |
-| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | top-route-15 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | partitions-route-4, top-route-15 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.55%, decode 0.26%; top 0.82% on VDD, 0.82% on VSS (estimates: each bank counts its Liberty power plus 3 mW) | partitions-route-4, top-route-15 |
-| Placed cells | about 124,000 | 107,879 (4 x 23,255 + 12,618 + 2,241) before the tree and hold repair; 135,870 on the routed levels (4 x 28,842 + 16,079 + 4,423, as `make check-slvt` counts them) | placement runs, top-route-15 |
-| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | partitions-route-4, top-route-15 |
-| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | partitions-route-4, top-route-15 |
-| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | 20 cells added, 0 moved; the guard lane gives SIGNOFF PASS (+19.5 ps, hold +5.5 ps) | lane-guard-1 |
-| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +22.4 ps setup at SS, +6.0 ps hold at FF; guard: flat +23.7 ps, +6.0 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | top-route-15, lane-guard-1 |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 458.2 ps mean, 484.9 ps at most, cfg_clk 475.1 ps from the core_clk port at SS (flat) | make-signoff-5 |
+| Skew | 100 ps, 80 ps in a partition | 56.8 ps at SS, 52.3 ps at FF across the design (flat); lane 40.9 ps, decode 29.9 ps; every level passes sign-off's clocks check, the top's port registers at most 15.5 ps (SS) from their mean against 44.45 ps | make-signoff-5 |
+| SLVT share | at most 32% of cells | lane 5.3% (guard lane 5.3%), decode 3.1%, top 10.6% on the routed levels (`make check-slvt`) | make-signoff-5 |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | make-signoff-5 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.5% (guard lane 46.5%), 52.5% (`make check-utilization`) | make-signoff-5 |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-5 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | make-signoff-5 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.40%, decode 0.30%; top 0.61% on VDD and on VSS (estimates: each bank counts its Liberty power plus 3 mW) | make-signoff-5 |
+| Placed cells | about 124,000 | 137,935 on the routed levels (4 x 29,293 + 16,206 + 4,557, as `make check-slvt` counts them) | make-signoff-5 |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | make-signoff-5 |
+| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | make-signoff-5 |
+| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | 22 cells added, 0 moved; the guard lane gives SIGNOFF PASS (+37.7 ps, hold +10.7 ps) | make-signoff-5 |
+| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +37.4 ps setup at SS, +7.5 ps hold at FF; guard: flat +38.3 ps, +7.5 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | make-signoff-5 |
 
 ## Using the repository
 
@@ -110,10 +118,10 @@ writes the partition views, synthesizes the top, and runs `signoff run
 |---|---|
 | `doc/` | specification, interface, physical plan, integration guide, design review, verification |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the SRAMs' simulation models |
-| `tb/` | the self-checking top-level testbench and its reference model |
+| `tb/` | the self-checking top-level testbench, its reference model and the open-item list (`pending`), all locked with release 1.0 |
 | `model/` | Murphi models |
 | `flow/` | ORFS configurations, constraints by level and mode, and hook scripts |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/` | CI, the floorplan check and the layout picture |
 | `eco/` | the guard revision: RTL and bench patches, the ECO script and its make rules |
