@@ -81,10 +81,10 @@ First review
      - One arrival target for every register leaf, about 450 ps within 40 ps,
        and port registers within 30 ps of their mean.
      - flat timing across the hierarchy (``make check-flat-timing``, run
-       make-signoff-3 of release 1.0): setup and hold met at SS and FF
-       (+22.4 ps and +6.0 ps), every register at 461.2 ps mean from the port
-       at SS, skew 63.9 ps; the top's own sign-off clocks check in the same
-       run: port registers within 16.1 ps of their mean, against 44.45 ps
+       make-signoff-5 of release 1.1): setup and hold met at SS and FF
+       (+37.4 ps and +7.5 ps), every register at 458.2 ps mean from the port
+       at SS, skew 56.8 ps; the top's own sign-off clocks check in the same
+       run: port registers within 15.5 ps of their mean, against 44.45 ps
    * - R8
      - At 5 or 7 pixels a lane the throughput limit has no spare cycle and
        pixel pairs split.
@@ -105,10 +105,10 @@ First review
      - medium
      - Stage budgets of 600, 460, 440 and 520 ps.
      - routed sign-off of each level at SS with the tree, 5% derates and
-       30 ps of uncertainty (runs partitions-route-4: lane +19.5 ps, decode
-       +13.1 ps), and flat timing across the hierarchy with every level's
-       extracted wires (run make-signoff-3 of release 1.0: +22.4 ps at SS,
-       +23.7 ps in the guard revision)
+       30 ps of uncertainty (run make-signoff-5 of release 1.1: lane
+       +56.1 ps, decode +22.2 ps, top +48.7 ps), and flat timing across the
+       hierarchy with every level's extracted wires (same run: +37.4 ps at
+       SS, +38.3 ps in the guard revision)
 
 Second review
 -------------
@@ -154,7 +154,7 @@ Second review
      - bench runs ``core_reset`` and ``cfg_reset``; four-state simulation
        (``make check-four-state``); sign-off's crossings check, which
        passed in the release run of every level of both revisions (run
-       make-signoff-3 of release 1.0)
+       make-signoff-5 of release 1.1)
    * - S5
      - With consecutive rows in one SRAM, draining one residual-16 tile while
        the next arrives needs 256 accesses through one port.
@@ -212,7 +212,7 @@ Third review: SRAM clock gates
        endpoint. The flow leaves ``scan_enable`` free, so its repair sees
        the edges through the gates too.
      - sign-off's constrained and slack checks in the shift mode at every
-       level (run partitions-route-5, and the release run of release 1.1)
+       level (run partitions-route-5, and run make-signoff-5 of release 1.1)
    * - G4
      - Neither sign-off mode times the gates' test enable pins, because
        both hold ``scan_enable`` constant, so the change from shift to

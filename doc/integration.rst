@@ -195,13 +195,23 @@ other half. Your grid's drop up to the M9 straps comes on top of this.
      - Static drop at sign-off
    * - ``dtl_top``
      - 1%
-     - 0.82% on VDD and on VSS
+     - 0.61% on VDD and on VSS
    * - ``dtl_lane``
      - 1%
-     - 0.6%
+     - 0.40%
    * - ``dtl_decode``
      - 1%
-     - 0.4%
+     - 0.30%
+
+The drops are those of run make-signoff-5 (release 1.1), at the power that
+sign-off measures on the workload of the top-level bench at TT, in which each
+SRAM counts with its Liberty power on the workload plus the specification's
+fixed share (3 mW for each 128x64 bank, 6 mW for each 256x128 SRAM).
+On that workload the block draws 178.19 mW: 38.81 mW in each lane,
+20.61 mW in the decode partition and 2.34 mW in the top's own cells. Each
+SRAM's clock pins are gated by its access enables, so an idle bank draws
+only its leakage and the specification's fixed share. The guard revision
+draws 178.20 mW.
 
 Guard revision
 --------------
@@ -305,34 +315,7 @@ These figures are estimates:
 Open items
 ----------
 
-As of commit ``d7f0eda`` (run top-route-9), the base revision is not signed off. Both partitions
-pass their whole sign-off runs (run partitions-route-4), flat timing across
-the hierarchy meets setup and hold at both corners, and the top's run
-(top-route-9) misses three items by small amounts. The guard revision's lane
-passes its whole sign-off run, and the guard top's timing groups give the
-base top's figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Level
-     - Figure
-   * - hold on one cfg_clk path from ``scan_in[0]``
-     - ``dtl_top``
-     - -1.4 ps at SS, -2.4 ps at TT, FF met
-   * - spread of the top's port registers around their mean
-     - ``dtl_top``
-     - 47.4 ps at FF and 45.4 ps at TT against 44.45 ps
-   * - static drop on VDD
-     - ``dtl_top``
-     - 1.09% against 1% (estimate)
-   * - DRC of the top on a sample of its windows
-     - ``dtl_top``
-     - 185 of 925 windows
-   * - whole sign-off of the top with the guard lane (ir, drc, lvs)
-     - guard revision
-     - not run
-
-The rows follow the sign-off pending list and the results in "Perpignan-DTL",
-Targets and results, and change with them.
+None. Release 1.1 (run make-signoff-5) passes the release run of sign-off
+at every level of both revisions, with nothing on the open-item list. Note
+that sign-off's DRC runs the kit's deck on a sample of each level's windows
+(185 of the top's 925), as every release run has.
