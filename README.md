@@ -25,7 +25,8 @@ of every level: `dtl_lane`, `dtl_decode`, `dtl_lane_guard`, `dtl_top` and
 lowers the power on the workload by gating each SRAM's clock pins with its
 registered access enables, with the same clock, function, interface and
 outline as release 1.0. The table below and the one under "Targets and
-results" give that run's figures.
+results" give that run's figures. Later commits change only documents and
+run records.
 
 | Level | Release 1.0 (mW) | Release 1.1 (mW) | Goal (mW) |
 |---|---|---|---|
