@@ -27,7 +27,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # restart a level at the first stage whose other settings or hooks changed.
 FLOW_SETTINGS_synth := DESIGN_NAME|VERILOG_FILES|SYNTH_.*|ADDITIONAL_.*|CORNER|ASAP7_USE_VT|ADDER_MAP_FILE|ABC_.*
 FLOW_SETTINGS_floorplan := CORNERS|.*_LIB_FILES|DTL_PIN_PLAN|DTL_SCAN_EXCLUDE|DTL_CONSTRAINTS|SCAN_ENABLE_FREE|DIE_AREA|CORE_AREA|.*ROUTING_LAYER|.*FLOORPLAN.*|MACRO_.*
-FLOW_SETTINGS_place := PLACE_.*|GPL_.*|.*GLOBAL_PLACE.*|.*RESIZE.*|.*DETAIL_PLACE.*|CELL_PAD_.*
+FLOW_SETTINGS_place := PLACE_.*|GPL_.*|DTL_SPARE_.*|.*GLOBAL_PLACE.*|.*RESIZE.*|.*DETAIL_PLACE.*|CELL_PAD_.*
 FLOW_SETTINGS_cts := CTS_.*|SKIP_CTS_REPAIR_TIMING|.*_CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|DTL_PORT_HOLD_MARGIN|DTL_HOLD_BUFFER_PERCENT|DTL_SRAM_CLOCK_.*
 FLOW_SETTINGS_route := .*GLOBAL_ROUTE.*|.*DETAIL_ROUTE.*|SKIP_INCREMENTAL_REPAIR|.*ANTENNA.*|FILL_CELLS
 FLOW_SETTINGS_final := GDS_.*|.*FINAL_REPORT.*|USE_FILL
@@ -72,6 +72,7 @@ $$($(2)_stamps)/floorplan: $$($(2)_stamps)/floorplan.settings $(FLOW_ROOT)/flow/
 
 # Restart global placement when its settings or the stitching change
 $$($(2)_stamps)/place: $$($(2)_stamps)/place.settings $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl \
+    $(FLOW_ROOT)/flow/scripts/spares.tcl $(FLOW_ROOT)/flow/scripts/global_place_post.tcl \
     $(FLOW_ROOT)/flow/scripts/supply_connect.tcl
 	rm -f $$($(2)_results)/3_3_place_gp.odb
 	touch $$@

@@ -53,7 +53,14 @@ export DTL_UTILIZATION_BAND = 36 47
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/global_place_post.tcl
+# Spare clusters on a grid of columns and rows over the core, kept clear of
+# the core edge and the macros (row halo and a micron) by the given microns
+# ("Perpignan-DTL physical plan", Spare cells)
+export DTL_SPARE_GRID = 3 5
+export DTL_SPARE_EDGE = 2.0
+export DTL_SPARE_HALO = 3.0
+export DTL_SPARE_CLOCK = core_clk
 export POST_RESIZE_TCL = $(DTL_ROOT)/flow/scripts/supply_connect.tcl
 
 # Clock tree, with its timing repair in the hook. SLVT buffers bring the

@@ -53,7 +53,15 @@ export PDN_TCL = $(DTL_ROOT)/flow/scripts/top_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/global_place_post.tcl
+# Spare clusters on a grid of columns and rows over the core, kept clear of
+# the core edge and the macros (row halo and a micron) by the given microns
+# ("Perpignan-DTL physical plan", Spare cells)
+export DTL_SPARE_GRID = 6 4
+export DTL_SPARE_EDGE = 6.5
+export DTL_SPARE_LOGIC_RADIUS = 10
+export DTL_SPARE_HALO = 3.2
+export DTL_SPARE_CLOCK = core_clk
 
 # Clock tree. The stock tree builder builds the tree of the top's own
 # registers, and the hook then balances its clock gates' branches under each
@@ -111,9 +119,9 @@ export SETUP_SLACK_MARGIN = 40
 export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
 # Hold margin of the repair sessions on the routed top with one corner each
-# (top_route_repair.tcl), for the difference between the stage's extraction
-# and sign-off's, which read setup 6 ps apart (run top-route-9)
-export DTL_ROUTED_HOLD_MARGIN = 5
+# (top_route_repair.tcl). The stage's extraction read hold up to 9.0 ps better
+# than sign-off's (run make-signoff-5), so the margin covers that and 1 ps.
+export DTL_ROUTED_HOLD_MARGIN = 10
 
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the
