@@ -1031,6 +1031,189 @@ distributor's ``plane_slot`` register to ``fill_plane_data`` (+185.7 ps).
 The two levels ran side by side on a machine shared with other runs, so the
 times vary by about a fifth from run to run.
 
+Spare cells
+-----------
+
+The guard revision ships in the next stepping, and a stepping is cheapest
+when it changes the metal masks only. Every level therefore carries spare
+cells in its base layers, and the guard revision is a metal-only ECO that
+takes spares into use on the routed base lane. Both revisions then share every
+base layer, fill included.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Spares stand in clusters of 20 cells and 4 tie cells. Every cluster holds the
+same mix, so that a point near one cluster has every kind at hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - In a cluster
+     - Guard ECO of release 1.1
+   * - ``INVx2_ASAP7_75t_L``
+     - 3
+     - 5
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 1, 2
+   * - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 2 each
+     - 3, 3
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - 2, 0
+   * - ``AND3x1_ASAP7_75t_L``, ``OR3x1_ASAP7_75t_L``
+     - 1 each
+     - 1, 1
+   * - ``AND4x1_ASAP7_75t_L``
+     - 1
+     - 2
+   * - ``XOR2x1_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_L``
+     - 1 each
+     - 0
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 2
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - none (ties of the spares)
+
+The gates are the kinds that synthesis gave the guard's 22 cells (run
+make-signoff-5) together with the common complements (OAI21, XOR2, a buffer)
+that a small control fix maps to. Drives are the smallest outside the
+don't-use list. Every spare is LVT, so that a fix on a path with a few tens of
+ps of margin can still meet 889 ps at SS without a Vt change, which would
+change the implant masks. No spare is SLVT, so the SLVT share does not move.
+The spare flop is the scan flop of the functional registers.
+
+Counts
+~~~~~~
+
+The lane needs the guard's cells at least twice over, and every level keeps a
+margin for a fix not yet known. The lane's 15 clusters give 45 inverters, 30
+each of the two-input gates and scan flops, and 15 of every other kind, which
+is at least three times the guard's need of each kind (10 inverters, 6 AND2,
+6 OR2, 4 scan flops and fewer of the rest, taken twice over). The decode
+partition gets 12 clusters of the same kind, and the top one cluster for each
+cell of its grid that holds the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Area (um2)
+     - Share of cells
+     - Farthest point from a cluster (um)
+   * - ``dtl_lane``
+     - 3 x 5
+     - 15
+     - 360
+     - 38.1
+     - 1.43%
+     - 17.7
+   * - ``dtl_decode``
+     - 4 x 3
+     - 12
+     - 288
+     - 30.4
+     - 2.05%
+     - 19.1
+
+The figures come from ``3_spares.rpt`` of each level's global placement in
+run spares-1. The share counts the spares against every standard cell at that
+stage, taps included, and the tie cells among the spares.
+
+Placement
+~~~~~~~~~
+
+``flow/scripts/spares.tcl`` runs after global placement, in the same hook as
+the scan stitching and ahead of it (``flow/scripts/global_place_post.tcl``).
+It lays a grid of ``DTL_SPARE_GRID`` columns and rows over the core, less
+``DTL_SPARE_EDGE`` at every edge, and moves each grid cell's middle to the
+nearest free point on a 1 um raster. A point is free when it lies outside
+every macro grown by ``DTL_SPARE_HALO`` (the 2 um row halo and 1 um more),
+and, at the top, when at least 20 of the top's cells stand within about
+``DTL_SPARE_LOGIC_RADIUS`` (10 um), because the top's own logic fills only its
+channels and strips. A middle that lands within half a pitch of a cluster
+already taken is dropped. The edge keep-out is 2 um in the partitions, where
+the pins come in, and 6.5 um at the top, the 5.4 um port strip and a micron
+more. Each cluster's cells are laid side by side in rows of about 6 um at
+their point, and detailed placement legalizes them with the rest. The script
+finds rows, macros and the clock and scan nets by query and reports the
+spares by master, their area, their share of the cells and the distance from
+the farthest free point to its nearest cluster.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input is tied low through a tie cell of at most 12 loads, and every
+gate output is left open. Gates, tie cells and tie nets are ``dont_touch``,
+so that no repair removes, sizes or buffers them. The spare flops are left
+free, since a ``dont_touch`` flop stops the clock tree builder.
+
+A spare flop is complete in the base revision, so that taking it into use
+moves neither the tree nor a chain:
+
+* CLK is on ``core_clk`` before the tree is built, so the tree builder makes
+  every spare flop a sink of an ungated leaf like any functional register.
+* SE is on ``scan_enable``, and the stitching puts the spare flops on the
+  chains in their serpentine order. A chain therefore shifts through them.
+* D is tied low. In functional mode the flop captures 0 at every edge, and
+  its QN reaches only the SI of the next flop on its chain, which SE
+  deselects.
+
+The design has no asynchronous reset flop, since every register is reset
+synchronously through its D logic from the reset synchronizer. A spare flop
+therefore takes a reset as one more gate of its D cone, as the guard's two
+loss flops do.
+
+Sign-off's equivalence compares the base revision with its synthesis in
+functional mode, with ``scan_enable`` held low. A spare flop there is a
+register whose output reaches only scan inputs that the held enable
+deselects, and a spare gate drives nothing. In four-state simulation a spare
+flop is X until its first clock edge and 0 after it, and the X reaches only a
+deselected SI. The scan shift test shifts through the spare flops like any
+other link of a chain.
+
+Cost
+~~~~
+
+In the lane the spares take 38.1 um2, 0.35% of the core, and add 30 sinks to
+the tree of 4,081 registers. Their leakage is that of 360 LVT cells, and their
+dynamic power is the clock pin power of the 30 flops, since every input is
+tied. Sign-off's power figures of release 1.2 against release 1.1 give the
+cost as measured (run record of release 1.2).
+
+Metal-only guard ECO
+~~~~~~~~~~~~~~~~~~~~
+
+``eco/guard_eco.tcl`` works on the routed base lane as before. It synthesizes
+the patched RTL with the base lane's settings, finds the changed register
+inputs by simulating both netlists, and copies the changed cones into the
+routed database as patch cells that are never placed. It then maps every
+patch cell onto a free spare of the same function (the master's name without
+drive and Vt), the nearest one to the cell's target, the new registers first.
+A spare flop keeps its clock leaf, scan enable and chain links, and the script
+checks that its clock reaches it through buffers alone from the same root as
+the nearest functional flop of the new register's clock. The spare's inputs
+leave their tie net and its outputs join the patch's nets. Dead cells stay in
+place, no cell is moved or resized, the fill stays, and there is no timing
+repair, since sizing and buffering change the base layers. The wires of every
+changed net are removed, the global route ends incrementally, and the
+detailed router routes them again. The ECO fails when a function has no free
+spare left. Such a fix must then be expressed in the spare kinds by hand.
+
+Sign-off's ``[frozen]`` section of ``dtl_lane_guard`` keeps ``base_layers``,
+``placement``, ``pins``, ``outline`` and ``clock_tree`` against the routed
+base lane, and the ``eco_cells`` goal counts the cells added or moved, which
+must now be 0. ``6_eco_cells.txt`` lists the spares taken by master and the
+nets routed again.
+
 Top level
 ---------
 
@@ -1494,12 +1677,17 @@ both corners loaded cfg_clk takes the wrong latency.
 Three more sessions of the same script then load the typical, the slow and
 the fast corner alone, read the committed constraints as sign-off does,
 extract the previous session's database and repair hold on every path,
-cfg_clk's among them, to 5 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way,
-or keep the database when nothing misses. The margin covers the difference
-between this extraction and sign-off's, which runs both ways: the stage read
-the path that missed in run top-route-9 at -7.3 ps where sign-off read
--1.4 ps, and the path from ``scan_in[0]`` into a cfg_clk register that
-missed in run make-signoff-4 at +3.8 ps at TT where sign-off read -0.6 ps.
+cfg_clk's among them, to 10 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way,
+or keep the database when nothing misses. The margin is set from the
+measured difference between this extraction and sign-off's, which runs both
+ways. The stage read the path that missed in run top-route-9 at -7.3 ps
+where sign-off read -1.4 ps. It read the path from ``scan_in[0]`` into a
+cfg_clk register at +3.8 ps at TT in run make-signoff-4 where sign-off read
+-0.6 ps, and at +12.4 ps at SS and +6.6 ps at FF in run make-signoff-5 where
+sign-off read +3.4 ps and +0.1 ps. The largest optimistic difference is
+9.0 ps, and the margin covers it with 1 ps to spare. The stage keeps its own
+extraction rather than sign-off's parasitics, because sign-off runs only once
+the flow has ended.
 That miss was at TT, which no session timed then, so the typical session was
 added. It comes first, since a session that repairs routes every signal net
 again (about fifteen minutes on this top), and the slow and fast sessions
