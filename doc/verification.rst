@@ -184,7 +184,7 @@ base tests that they extend (``+test=ds_port,guard_four,guard_three,arbiter_guar
      - the two counterexamples of the arbitration model
 
 On the patched RTL every run passes, and the mutants of the guard lane are
-caught as at the base lane (29 of 30 drawn, 19 of 20 control, in CI). Each new
+caught as at the base lane (28 of 30 drawn, 19 of 20 control, in the mutant runs of this revision). Each new
 test fails on the base RTL, except ``arbiter_guard_short``, which passes
 there by design and fails on the mutants that drop ready early. In residual
 and raw tiles the bench holds the port to the rules that the port alone
@@ -195,49 +195,92 @@ Mutants and coverage
 --------------------
 
 Mutants are drawn by the sign-off command at each level, and CI runs them
-with line and branch coverage on every landing. In the CI run of this revision
-the bench caught 29 of 30 drawn mutants at the lane, 28 of 30 at the decode
-partition and 29 of 30 at the top, and 19, 20 and 19 of the 20 control mutants,
-and coverage passed at 90% of lines and branches at every level.
+with line and branch coverage on every landing. You repeat the draw of one
+level with ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``.
+In the mutant runs of this revision the bench caught these, and every run of
+the bench passed at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drawn mutants caught
+     - Control mutants caught
+     - Set aside
+   * - ``dtl_lane``
+     - 28 of 30
+     - 19 of 20
+     - 1
+   * - ``dtl_lane_guard``
+     - 28 of 30
+     - 19 of 20
+     - 1
+   * - ``dtl_decode``
+     - 27 of 30
+     - 20 of 20
+     - 0
+   * - ``dtl_top``
+     - 29 of 30
+     - 19 of 20
+     - 0
+
+The mutant set aside at both lanes holds the test enable of an interpolator
+clock gate at 0, which shows only while ``scan_enable`` is high. Coverage
+also passes at every level in this revision, with at least 97.9% of lines and
+98.3% of branches reached against the bar of 90%.
 
 The survivors below change nothing that the specification defines at the
-ports. For the six of release 1.0, a per-cycle comparison of every top output
-over all twelve runs and two seeds showed no difference for five, and for the
-sixth only in data that is undefined. The clock gate's survivor of release 1.1
-was not compared so, and its row gives the reasoning. They stay as
-survivors, since no port test can reach them:
+ports. For each of them, every top output was compared cycle by cycle with
+and without the mutant, over all twelve runs at three bench seeds (five at
+the top). No output differed, except ``ds_rsp_rdata`` in cycles without
+``ds_rsp_valid`` for ``read_enable_q[2]``.
+
+The bench cannot watch an SRAM's clock pin or any other internal net.
+Sign-off's design check fails a bench that reaches inside the design, by a
+hierarchical name or by a ``bind``. An assertion in the RTL does not help either, since
+the mutated modules are simulated as Yosys writes them, without assertions.
+The survivors therefore stay:
 
 .. list-table::
    :header-rows: 1
 
    * - Level, mutant
      - Why no port shows it
-   * - lane, reset value of ``write_enable_q[3]`` in the arbiter inverted
+   * - lane and guard lane, reset value of ``write_enable_q[3]`` in the
+       arbiter inverted
      - Bank 3 is written only in reset and in the cycle after it, with the
        write mask already cleared, and tile memory is undefined after a reset.
-   * - lane, ``read_enable_q[2]`` stuck at 1
+   * - lane and guard lane, ``read_enable_q[2]`` stuck at 1
      - Bank 2 is read in every cycle. A real read samples the same address at
        the same edge, so only ``ds_rsp_rdata`` changes, in cycles without
-       ``ds_rsp_valid``.
+       ``ds_rsp_valid``, where the specification leaves it open.
+   * - lane and guard lane, test enable of bank 3's read clock gate stuck
+       at 1
+     - The gate then passes every edge to ``rclk``, and the bank acts only
+       when ``ren_in`` is high, so only power changes, by about 2.8 mW. That
+       would take the lane from 38.81 mW over its goal of 41.0 mW, but
+       sign-off measures power on the design as built, not on mutants.
    * - decode, clock of one header clock gate inverted
      - Those plane registers capture half a cycle early, and nothing reads
        them before the tile's last header beat has been taken.
+   * - decode, clock of staging SRAM 0's clock gate inverted
+     - The SRAM then acts at the falling edge inside its access cycle, on the
+       same enable, address and data, so only its timing moves. Its read data
+       is still taken before it changes, because the drain reads its rows in
+       order, consecutive rows lie in different SRAMs, and so no SRAM is read
+       in two consecutive cycles.
    * - decode, slot 0's residual-8 flag true for a plane-mask tile
      - The flag feeds only the room test of a rest read, which a plane-mask
        tile never issues, and the format cannot change while a rest waits.
    * - top, reset value of slot 0's tile generation bit inverted
-     - Every copy of the bit is compared only with the same slot's bit, and
-       all of them follow the reset value.
-   * - lane, test enable of one bank's read clock gate stuck at 1 (release
-       1.1, run partitions-route-5)
-     - The gate then passes every edge to ``rclk``, and the bank acts only
-       when ``ren_in`` is high, so only power changes: about 2.8 mW, which
-       would take the lane from 38.81 mW over its goal of 41.0 mW. Sign-off
-       measures power on the design as built, not on mutants, and the bench
-       is frozen while power is recovered.
+     - Every copy of the bit is taken from the same slot's bit after the
+       reset and compared only with it, so the mutant renames the two values
+       of slot 0's generation and changes no decision.
    * - top, lane 3's done registers loaded while the last write is held
-     - The values loaded early are those loaded at release, and the top reads
-       them only with ``done_valid``.
+       (the interpolator's ``advance`` stuck at 1 in their load enable)
+     - A held write keeps its slot and error flag, so the values loaded early
+       are those loaded at release, and the top reads ``done_slot`` and
+       ``done_error`` only with ``done_valid``.
 
 What is not verified
 --------------------
