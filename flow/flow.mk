@@ -72,7 +72,8 @@ $$($(2)_stamps)/floorplan: $$($(2)_stamps)/floorplan.settings $(FLOW_ROOT)/flow/
 
 # Restart global placement when its settings or the stitching change
 $$($(2)_stamps)/place: $$($(2)_stamps)/place.settings $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl \
-    $(FLOW_ROOT)/flow/scripts/spares.tcl $(FLOW_ROOT)/flow/scripts/global_place_post.tcl \
+    $(FLOW_ROOT)/flow/scripts/spares.tcl $(FLOW_ROOT)/flow/scripts/spare_kinds.tcl \
+    $(FLOW_ROOT)/flow/scripts/global_place_post.tcl \
     $(FLOW_ROOT)/flow/scripts/supply_connect.tcl
 	rm -f $$($(2)_results)/3_3_place_gp.odb
 	touch $$@

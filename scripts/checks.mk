@@ -83,7 +83,7 @@ check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 # End a target that ran several parts: $(call check_verdict,TARGET)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
-.PHONY: power-summary checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-utilization check-outline \
+.PHONY: power-summary checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline \
   check-flat-timing test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
 
 # Run every part of a target, and fail at the end if any part failed
@@ -109,6 +109,15 @@ check-slvt:
 	    env CHECK_ODB=$$odb SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_OPENROAD) scripts/check_slvt.tcl) || failed=1; \
 	done; \
 	$(call check_verdict,check-slvt)
+
+check-spares:
+	@failed=0; \
+	for odb in $(foreach level,$(CHECK_LEVELS),$(call check_odb,$(level))); do \
+	  level=$$(basename $$(dirname $$(dirname $$odb))); \
+	  $(call check_run,spare cells of $$level,300,spares/$$level.log, \
+	    env CHECK_ODB=$$odb $(CHECK_OPENROAD) scripts/check_spares.tcl) || failed=1; \
+	done; \
+	$(call check_verdict,check-spares)
 
 check-utilization:
 	@failed=0; \
@@ -157,6 +166,8 @@ test-checks:
 	$(flat_timing_env) tests/cases/flat_timing_bad/run.sh || failed=1; \
 	tests/cases/bench_lane_pixels_bad/run.sh || failed=1; \
 	tests/cases/power_summary_bad/run.sh || failed=1; \
+	tests/cases/eco_layers_bad/run.sh || failed=1; \
+	tests/cases/spares_bad/run.sh $(CHECK_LANE_ODB) || failed=1; \
 	$(call check_verdict,test-checks)
 
 # Flat timing on a lane whose wires lack one net
@@ -169,7 +180,7 @@ test-bench-lane-pixels-bad:
 
 checks:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-utilization check-outline check-flat-timing; do \
+	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline check-flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks:$$failed"; exit 1; fi; \
@@ -181,7 +192,7 @@ checks:
 # make lane-guard, which writes the patched RTL and the guard lane.
 checks-guard:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-utilization check-flat-timing; do \
+	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target CHECK_REVISION=guard CHECK_LEVELS=dtl_lane \
 	    || failed="$$failed $$target"; \
 	done; \

@@ -9,26 +9,11 @@ set ::block $block
 set ::dbu $dbu
 set core [$block getCoreArea]
 
-# Cluster contents as master and count. The flops are scan flops of the
-# functional registers' kind, and the gates cover the functions that a small
-# control patch maps to.
-set spare_kinds {
-  INVx2_ASAP7_75t_L 3
-  BUFx2_ASAP7_75t_L 1
-  NAND2x1_ASAP7_75t_L 2
-  NOR2x1_ASAP7_75t_L 2
-  AND2x2_ASAP7_75t_L 2
-  OR2x2_ASAP7_75t_L 2
-  AOI21x1_ASAP7_75t_L 1
-  OAI21x1_ASAP7_75t_L 1
-  AND3x1_ASAP7_75t_L 1
-  OR3x1_ASAP7_75t_L 1
-  AND4x1_ASAP7_75t_L 1
-  XOR2x1_ASAP7_75t_L 1
-  SDFHx1_ASAP7_75t_L 2
-}
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie_loads 12
+# Cluster contents
+source $::env(DTL_ROOT)/flow/scripts/spare_kinds.tcl
+set spare_kinds $::spare_kinds
+set tie_master [$db findMaster $::spare_tie_master]
+set tie_loads $::spare_tie_loads
 
 lassign $::env(DTL_SPARE_GRID) columns rows
 set edge [expr {round($::env(DTL_SPARE_EDGE) * $dbu)}]
