@@ -50,10 +50,14 @@ guard-synth: $(ECO_WORK)/synth
 # ECO on the routed base lane, then its GDS by the flow's own merge
 $(GUARD_OUTPUTS) &: $(GUARD_RESULTS)/1_synth.odb $(GUARD_RESULTS)/1_2_yosys.v \
     $(GUARD_BASE)/1_synth.odb $(addprefix $(GUARD_BASE)/6_final.,odb sdc spef) \
-    $(ECO_ROOT)/eco/guard_eco.tcl $(ECO_ROOT)/eco/guard_extract.tcl
+    $(GUARD_BASE)/6_final.def $(ECO_ROOT)/eco/guard_eco.tcl $(ECO_ROOT)/eco/guard_extract.tcl \
+    $(ECO_ROOT)/scripts/eco_layers.py
 	rm -f $(GUARD_OUTPUTS)
 	$(call guard_orfs,run RUN_SCRIPT=$(ECO_ROOT)/eco/guard_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE=$(GUARD_BASE))
+	python3 $(ECO_ROOT)/scripts/eco_layers.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(GUARD_BASE)/6_final.def $(GUARD_RESULTS)/6_final.def \
+	  $(FLOW_BUILD)/dtl_lane/reports/asap7/dtl_lane/$(GUARD_VARIANT)/6_eco_layers.txt
 
 $(GUARD_RESULTS)/6_final.gds: $(GUARD_RESULTS)/6_final.def
 	$(call guard_orfs,do-gds)

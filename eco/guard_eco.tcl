@@ -314,9 +314,9 @@ foreach inst [lsort -command {apply {{a b} {
   dict lappend routed_cells [dict get $register_key $inst] [$inst getName]
 }
 
-# Start the round: remove the fill and let the global router follow the edits
+# Start the round and let the global router follow the edits. The fill stays,
+# since a metal-only change keeps every cell of the base layers.
 puts "== Editing the routed lane"
-remove_fillers
 global_route -start_incremental
 
 # Add the new registers as scan flops of the same drive and Vt
@@ -442,13 +442,12 @@ foreach end $changed_ends {
 }
 puts "Copied $cell_index cells of the patched cones"
 
-# Remove the gates and buffers that drive nothing any more, from a list of
-# nets back through their cones
-proc sweep {names} {
+# Count the gates and buffers that drive nothing any more. They stay in
+# place with their inputs, since a metal-only change removes no cell.
+proc dead_cells {names} {
   set block [ord::get_db_block]
-  set removed 0
-  while {[llength $names]} {
-    set names [lassign $names name]
+  set dead 0
+  foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
       continue
@@ -457,89 +456,37 @@ proc sweep {names} {
     foreach iterm [$net getITerms] {
       incr loads [$iterm isInputSignal]
     }
-    if {$loads} {
-      continue
-    }
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      if {[cell_kind [$inst getMaster]] ni {logic buffer}} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend names [[$iterm getNet] getName]
-        }
-      }
-      odb::dbInst_destroy $inst
-      incr removed
+    if {!$loads && $driver ne "NULL" && [cell_kind [[$driver getInst] getMaster]] in {logic buffer}} {
+      incr dead
     }
-    odb::dbNet_destroy $net
   }
-  return $removed
+  return $dead
 }
-set removed_gates [sweep $swept]
-
-# Whether a net feeds only scan inputs, scan outputs and buffers to them
-proc scan_only {net} {
-  foreach bterm [$net getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      return 0
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[cell_kind [$inst getMaster]] ne "buffer" || ![scan_only [[$inst getFirstOutput] getNet]]} {
-      return 0
-    }
-  }
-  return 1
+puts "Left [dead_cells $swept] cells that drive nothing in place"
+if {[llength $removed_keys]} {
+  error "ECO: registers $removed_keys are removed, which a metal-only change does not do"
 }
-
-# Take the removed registers that nothing reads now off their chains, and
-# sweep their cones
-set swept {}
-foreach key $removed_keys {
-  foreach name [dict get $routed_cells $key] {
-    set flop [$block findInst $name]
-    set output [[$flop getFirstOutput] getNet]
-    set chain [[$flop findITerm SI] getNet]
-    if {$output ne "NULL" && (![scan_only $output] || $chain eq "NULL")} {
-      utl::warn FLW 921 "Removed register $name is still read and stays"
-      continue
-    }
-    if {$output ne "NULL"} {
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $chain
-        }
-      }
-      foreach bterm [$output getBTerms] {
-        $bterm disconnect
-        $bterm connect $chain
-      }
-      lappend swept [$output getName]
-    }
-    foreach iterm [$flop getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-        lappend swept [[$iterm getNet] getName]
-      }
-    }
-    odb::dbInst_destroy $flop
-    puts "Removed register $name from its chain"
-  }
-}
-incr removed_gates [sweep $swept]
-puts "Swept $removed_gates dead cells"
 
 # Centre of a cell
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nearest cell of a list to a point
+proc nearest {cells point} {
+  lassign $point x y
+  set best ""
+  foreach inst $cells {
+    lassign [centre $inst] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc mean_point {points} {
@@ -608,15 +555,119 @@ while {[llength $pending]} {
   }
   set pending $waiting
 }
-set core [$block getCoreArea]
-dict for {inst point} $targets {
-  lassign $point x y
-  set master [$inst getMaster]
-  $inst setLocation \
-    [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-    [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setPlacementStatus PLACED
+
+# Function of a master, its name without drive and Vt
+proc cell_function {master_name} {
+  if {![regexp {^([A-Z0-9]+?)x[0-9p]+_} $master_name -> function]} {
+    error "ECO: no function in the name $master_name"
+  }
+  return $function
 }
+
+# Collect the spare cells still free, those whose data inputs all stand on
+# the spare ties
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match spare_*_tie_* $name]} {
+    continue
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
+        set free 0
+      }
+    }
+  }
+  if {$free} {
+    dict lappend free_spares [cell_function [[$inst getMaster] getName]] $inst
+  }
+}
+puts "Free spares: [join [lmap {function insts} $free_spares {format "%s %d" $function [llength $insts]}] {, }]"
+
+# Move a patch cell's connections to a spare of its function, the nearest
+# free one to the cell's target, and delete the patch cell. A spare flop's QN
+# already drives its chain, so the patch's loads join that net.
+proc take_spare {inst} {
+  set function [cell_function [[$inst getMaster] getName]]
+  set spares [expr {[dict exists $::free_spares $function] ? [dict get $::free_spares $function] : {}}]
+  set spare [nearest $spares [dict get $::targets $inst]]
+  if {$spare eq ""} {
+    error "ECO: no free spare $function for [$inst getName]"
+  }
+  dict set ::free_spares $function [lsearch -all -inline -not -exact $spares $spare]
+  $spare setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set spare_iterm [$spare findITerm [[$iterm getMTerm] getName]]
+    set old [$spare_iterm getNet]
+    $iterm disconnect
+    if {$old eq "NULL"} {
+      $spare_iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $old
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $old
+      }
+      odb::dbNet_destroy $net
+    } else {
+      $old setDoNotTouch 0
+      $spare_iterm disconnect
+      $spare_iterm connect $net
+    }
+  }
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_tie_* [$net getName]]} {
+      error "ECO: input [[$iterm getMTerm] getName] of [$spare getName] stays tied for [$inst getName]"
+    }
+  }
+  dict unset ::targets $inst
+  dict set ::targets $spare [centre $spare]
+  dict incr ::spares_used [[$spare getMaster] getName]
+  puts "Took [$spare getName] ([[$spare getMaster] getName]) for [$inst getName]"
+  odb::dbInst_destroy $inst
+  return $spare
+}
+
+# Compare the patch's needs with the free spares by function, and stop on
+# every shortage at once
+set needed [dict create]
+foreach inst $new_cells {
+  dict incr needed [cell_function [[$inst getMaster] getName]]
+}
+set short {}
+dict for {function count} $needed {
+  set free [expr {[dict exists $free_spares $function] ? [llength [dict get $free_spares $function]] : 0}]
+  puts "Patch needs $count $function, $free free"
+  if {$count > $free} {
+    lappend short "$function ($count needed, $free free)"
+  }
+}
+if {[llength $short]} {
+  error "ECO: too few spares of [join $short {, }]"
+}
+
+# Map the patch onto spares, the registers first
+set spares_used [dict create]
+set register_cells [dict values $new_registers]
+dict for {key flop} $new_registers {
+  dict set new_registers $key [take_spare $flop]
+}
+set gates [lmap inst $new_cells {
+  if {$inst in $register_cells} continue
+  set inst
+}]
+set new_cells [concat [dict values $new_registers] [lmap inst $gates {take_spare $inst}]]
 
 # Point where a net's signal starts, its driver or its port
 proc source_point {net} {
@@ -667,21 +718,6 @@ foreach inst $new_cells {
 }
 puts "Took $tapped inputs of new cells from buffered copies nearer to them"
 
-# Nearest cell of a list to a point
-proc nearest {cells point} {
-  lassign $point x y
-  set best ""
-  foreach inst $cells {
-    lassign [centre $inst] cell_x cell_y
-    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # First scan input that a flop's output reaches through buffers
 proc scan_successor {flop} {
   set nets [list [[$flop findITerm QN] getNet]]
@@ -705,9 +741,20 @@ proc scan_successor {flop} {
   return NULL
 }
 
-# Hang each new flop on the clock leaf and scan enable of the nearest flop of
-# its clock, and stitch it into the chain after the nearest flop that has a
-# flop after it
+# Net where a clock starts, past its buffers and inverters
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return NULL
+}
+
+# Check that each spare flop stands on a leaf of its register's clock, behind
+# the same gate or none, and name its links in the chain
 set scan_flops [lmap inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_cells} continue
   set inst
@@ -725,31 +772,22 @@ dict for {key flop} $new_registers {
       }
     }
   }
-  set point [centre $flop]
-  set peer [nearest $peers $point]
+  set peer [nearest $peers [centre $flop]]
   if {$peer eq ""} {
     error "ECO: no flop of the clock of $key stands in the routed lane"
   }
-  [$flop findITerm CLK] connect [[$peer findITerm CLK] getNet]
-  [$flop findITerm SE] connect [[$peer findITerm SE] getNet]
-
-  set candidates $scan_flops
-  while {[set previous [nearest $candidates $point]] ne ""} {
-    set successor [scan_successor $previous]
-    if {$successor ne "NULL"} {
-      break
-    }
-    set candidates [lsearch -all -inline -not -exact $candidates $previous]
+  set leaf [[$flop findITerm CLK] getNet]
+  if {[clock_root $leaf] ne [clock_root [[$peer findITerm CLK] getNet]]} {
+    error "ECO: spare [$flop getName] is not clocked as [$peer getName]"
   }
-  if {$previous eq ""} {
-    error "ECO: no chain to stitch [$flop getName] into"
+  if {[[$flop findITerm SE] getNet] ne [[$peer findITerm SE] getNet]} {
+    error "ECO: spare [$flop getName] has another scan enable than [$peer getName]"
   }
-  set chain [$successor getNet]
-  $successor disconnect
-  [$flop findITerm SI] connect $chain
-  $successor connect [output_net $flop QN]
-  puts "Clocked [$flop getName] from [[[$peer findITerm CLK] getNet] getName], scan after [$previous getName]\
-    and before [[$successor getInst] getName]"
+  set successor [scan_successor $flop]
+  set previous [[[$flop findITerm SI] getNet] getFirstOutput]
+  puts "$key is [$flop getName] on [$leaf getName], scan after\
+    [expr {$previous eq "NULL" ? "a port" : [[$previous getInst] getName]}] and before\
+    [expr {$successor eq "NULL" ? "a port" : [[$successor getInst] getName]}]"
 }
 
 # Drop the netlists and their simulation
@@ -757,26 +795,13 @@ odb::dbDatabase_destroy $guard_db
 odb::dbDatabase_destroy $base_db
 unset values copied leaf_values
 
-# Route the changed nets again. Every other cell is locked while detailed
-# placement legalizes the new ones.
+# Route the changed nets again. No cell moves.
 proc route_round {before} {
   set block [ord::get_db_block]
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
 
   set changed [changed_nets $before [cell_state]]
+  set ::rerouted $changed
   set destroyed 0
   foreach name $changed {
     set net [$block findNet $name]
@@ -842,8 +867,7 @@ proc route_round {before} {
   }
   puts "Detailed routing left no violation"
 
-  # Fill and supplies
-  filler_placement $::env(FILL_CELLS)
+  # Supplies of the spares taken
   global_connect
   check_placement
 
@@ -864,24 +888,12 @@ route_round $start_state
 report_slack "ECO lane"
 report_worst
 
-# Repair timing where the patch broke it, within the cell bound. Sizing keeps
-# each footprint and no buffer is removed, so that no base cell moves or goes.
+# A metal-only change has no timing repair, since sizing and buffering
+# change the base layers. Sign-off judges the slack.
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 if {$setup < 0 || $hold < 0} {
-  puts "== Timing repair"
-  set before [cell_state]
-  remove_fillers
-  global_route -start_incremental
-  set added 0
-  foreach name [dict keys $before] {
-    incr added [expr {![dict exists $start_state $name]}]
-  }
-  set percent [expr {100.0 * ($cell_limit - $added) / [dict size $start_state]}]
-  repair_timing -match_cell_footprint -skip_buffer_removal -max_buffer_percent $percent
-  route_round $before
-  report_slack "Repaired ECO lane"
-  report_worst
+  utl::warn FLW 922 "The metal-only patch misses timing"
 }
 
 # Count the cells that changed since the base lane
@@ -910,6 +922,12 @@ dict for {name cell} $start_state {
     puts $listing "removed $name [lindex $cell 0]"
   }
 }
+dict for {master count} $spares_used {
+  puts $listing "spare $master $count"
+}
+foreach name [lsort $rerouted] {
+  puts $listing "rerouted $name"
+}
 close $listing
 
 # Write the ECO lane as the flow writes its final files
@@ -925,6 +943,8 @@ write_db $results/6_eco.odb
 deleteRoutingObstructions
 write_def $results/6_final.def
 file rename -force $results/6_eco.odb $results/6_final.odb
+puts "Spares taken: [join [lmap {master count} $spares_used {format "%s %d" $master $count}] {, }]"
+puts "Nets rerouted: [llength $rerouted]"
 puts [format "ECO cells: %d added, %d removed, %d resized, %d moved (%d added or moved, bound %d)" \
   [dict get $counts added] [dict get $counts removed] [dict get $counts resized] \
   [dict get $counts moved] $placed $cell_limit]

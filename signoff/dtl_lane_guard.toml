@@ -65,15 +65,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
 
-# Floorplan, pins, clock tree and placement stay as the base lane routed them
+# The guard stepping changes metal and vias only. It takes spare cells of the
+# base lane into use, so no cell, fill included, is added, moved or removed,
+# and the spare flops keep their clock leaves and chain links.
 [frozen]
 start = "build/flow/dtl_lane/results/asap7/dtl_lane/base/6_final.odb"
-keep = ["pins", "outline", "clock_tree", "placement"]
-except = [
-  "u_ds_port.lost_bank_q*",
-  "u_ds_port.lost_last_q*",
-]
-reason = "The guard adds two loss flops, which are new sinks of the port registers' clock leaf."
+keep = ["base_layers", "placement", "pins", "outline", "clock_tree"]
+reason = "The guard revision ships in the next stepping as a change of the metal masks alone."
 
 [[goal]]
 figure = "eco_cells"

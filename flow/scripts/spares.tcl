@@ -207,11 +207,12 @@ foreach centre $centres {
     }
   }
 
-  # Tie the inputs in groups
+  # Tie the inputs in groups. A tie net must not take its cell's name, since
+  # a SPEF reader then reads the net's nodes as pins of the cell.
   set tie_index 0
   for {set first 0} {$first < [llength $tied_pins]} {incr first $tie_loads} {
     set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie_$tie_index"]
-    set net [odb::dbNet_create $block "spare_${cluster}_tie_$tie_index"]
+    set net [odb::dbNet_create $block "spare_${cluster}_tie_${tie_index}_low"]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $tied_pins $first [expr {$first + $tie_loads - 1}]] {
       $iterm connect $net
