@@ -498,7 +498,7 @@ proc mean_point {points} {
 # from the placed ones. A loop through new registers starts from every placed
 # neighbour of the cell.
 set new_cells [lmap inst [$block getInsts] {
-  if {[dict exists $start_state [$inst getName]]} continue
+  if {[dict exists $start_state [$inst getName]] || [cell_kind [$inst getMaster]] eq "fill"} continue
   set inst
 }]
 set targets [dict create]
@@ -741,8 +741,8 @@ proc scan_successor {flop} {
   return NULL
 }
 
-# Net where a clock starts, past its buffers and inverters
-proc clock_root {net} {
+# Net where a clock or scan enable starts, past its buffers and inverters
+proc net_root {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
@@ -777,10 +777,10 @@ dict for {key flop} $new_registers {
     error "ECO: no flop of the clock of $key stands in the routed lane"
   }
   set leaf [[$flop findITerm CLK] getNet]
-  if {[clock_root $leaf] ne [clock_root [[$peer findITerm CLK] getNet]]} {
+  if {[net_root $leaf] ne [net_root [[$peer findITerm CLK] getNet]]} {
     error "ECO: spare [$flop getName] is not clocked as [$peer getName]"
   }
-  if {[[$flop findITerm SE] getNet] ne [[$peer findITerm SE] getNet]} {
+  if {[net_root [[$flop findITerm SE] getNet]] ne [net_root [[$peer findITerm SE] getNet]]} {
     error "ECO: spare [$flop getName] has another scan enable than [$peer getName]"
   }
   set successor [scan_successor $flop]

@@ -181,6 +181,7 @@ if {$clock_net eq "NULL"} {
 # and the stitching puts them on a chain.
 set cluster 0
 set created [dict create]
+set protected {}
 foreach centre $centres {
   set insts {}
   set tied_pins {}
@@ -223,14 +224,19 @@ foreach centre $centres {
     incr tie_index
   }
 
-  # Protect the gates and ties once they are wired
-  foreach inst $insts {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
   place_cluster $insts {*}$centre
+  lappend protected {*}[lmap inst $insts {
+    if {[string match SDF* [[$inst getMaster] getName]]} continue
+    set inst
+  }]
   incr cluster
+}
+
+# Join the spares to the supplies, then protect the gates and ties. The
+# supply connection skips a dont_touch cell.
+global_connect
+foreach inst $protected {
+  $inst setDoNotTouch 1
 }
 
 # Distance from the farthest free point to its nearest cluster
