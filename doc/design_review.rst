@@ -5,7 +5,8 @@ The plan was reviewed twice before design work by readers who had only the
 requirements and the plan, and each finding was worked through a concrete
 case. The SRAM clock gates of release 1.1 changed the plan's clock section,
 which a third reader reviewed with the requirements and the changed plan
-only. The table keeps the failing case, its severity, the fix (or the reason
+only. A fourth reader reviewed the spare cells and the metal-only stepping of
+release 1.2 in the same way. The table keeps the failing case, its severity, the fix (or the reason
 for none) and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument in the top-level testbench. A run marked "not yet" has not
 been made, and the finding stays open until it has.
@@ -306,6 +307,135 @@ Third review: SRAM clock gates
        SRAMs once, with both SRAMs behind it.
      - the tree step's log, eight gate clock pins in the lane and two in
        the decode partition (run partitions-route-5)
+
+Fourth review: spare cells and the metal-only stepping
+------------------------------------------------------
+
+A fourth reader, with the requirements and the plan's sections on spare
+cells and on the routed top's repair only, worked through the guard's loss
+flops taken from spares, a spare flop's tied input in four-state simulation
+and scan shift, equivalence with spares in the base revision, a cluster in
+a congested region of the lane and the top's hold repair after the layout
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The patch is synthesized with SDF cells on the don't-use list, so its
+       two loss flops are DFFHQNx1, and no spare of that function exists.
+     - high
+     - None needed. The ECO makes each new register the SDFH twin of its
+       flop before the mapping, as the scan swap does, so the loss flops
+       map onto spare SDFHx1 flops. The plan now says so.
+     - the ECO's log and ``6_eco_cells.txt``, two SDFHx1 spares taken
+       (run lane-guard-3, run make-signoff-6)
+   * - S2
+     - A spare flop hangs on an ungated core_clk leaf. A new register
+       behind a clock gate, or on cfg_clk at the top, has no spare, and a
+       spare leaf can arrive late against the flops that feed it, with no
+       hold repair in a metal-only change.
+     - medium
+     - New flops of a fix stay on ungated core_clk with their enable in the
+       D logic, as the guard's do, and the ECO stops when a spare's clock
+       root differs from its register's. The top has no cfg_clk spare
+       flop, which is listed as a limit of the plan. Hold is judged by
+       sign-off at every corner.
+     - the ECO's clock root check and sign-off's hold of
+       ``dtl_lane_guard`` at every corner (run make-signoff-6)
+   * - S3
+     - The chains gain spare links, so a scan test that takes chain lengths
+       or inversions from the netlist before the spares would fail.
+     - low
+     - None needed. The scan shift check walks the chains in each routed
+       database, spares included.
+     - ``make checks`` and ``make checks-guard``, scan shift of every level
+       (run make-signoff-6)
+   * - S4
+     - Equivalence holds ``scan_enable`` low and cannot see a spare that is
+       broken: a cut tie, a flop off the tree or off its chain, a missing
+       master. Such a fault would show only at the next stepping.
+     - medium
+     - ``scripts/check_spares.tcl`` checks every level's routed database:
+       the cluster's masters and counts, ties of at most 12 loads, open
+       outputs, dont_touch gates and ties, spare flops on a tree leaf, on
+       ``scan_enable`` and on a chain.
+     - ``make check-spares`` in ``make checks`` and ``make checks-guard``,
+       its failing case in ``make test-checks`` (run make-signoff-6)
+   * - S5
+     - A cluster in the lane's middle column lands beside the depth/stencil
+       port registers and in the arbiter's crossbar, where the ECO can move
+       no cell, so the router could fail on pin access.
+     - medium
+     - The grid keeps its rule. The ECO's routing must end with no
+       violation and sign-off's routing and drc judge the guard lane. A
+       rule that moves a cluster out of dense bins is not made.
+     - the ECO's detailed route with no violation, sign-off's routing and
+       drc of ``dtl_lane_guard`` (run make-signoff-6)
+   * - S6
+     - The routed top's 10 ps hold margin covers the largest measured
+       difference (9.0 ps) by 1 ps, from four readings on two paths.
+     - medium
+     - The margin stays at 10 ps. A script that pairs the stage's and
+       sign-off's hold at every endpoint is not written, so the margin
+       rests on those readings.
+     - sign-off's hold of ``dtl_top`` at every corner (run make-signoff-6)
+   * - S7
+     - If the guard top were built by the top's flow, its repairs would add
+       and move cells, and the stepping would not be metal-only at the top.
+     - high
+     - None needed. The guard top is the routed base top with the guard
+       lane's GDS and views in the four places, and no flow stage runs on
+       it.
+     - ``make handoff`` and sign-off of ``dtl_top_guard`` on the base top's
+       database (run make-signoff-6)
+   * - S8
+     - A fix whose cones synthesis maps to kinds outside the mix (AO22,
+       NAND3, XNOR2) stops the ECO.
+     - high
+     - The ECO counts the patch's needs against the free spares by function
+       and stops on every shortage before it edits anything. Such a fix is
+       then written in the spare kinds by hand. Mapping the patch with a
+       library of the spare kinds alone is not done.
+     - the ECO's log, needs against free spares (run lane-guard-3)
+   * - S9
+     - The guard's cells come from more than one cluster, and the wires
+       between them cost setup with no repair possible.
+     - medium
+     - The spares are taken nearest to each cell's target, the registers
+       first, and sign-off judges slack and the electrical rules.
+     - sign-off's slack and electrical checks of ``dtl_lane_guard`` (run
+       make-signoff-6)
+   * - S10
+     - The router may rewire far more than the changed nets, clock trunks
+       among them, so more masks would change than the patch needs.
+     - medium
+     - ``scripts/eco_layers.py`` compares every net's wiring in the base and
+       guard DEF and lists the nets and layers that changed.
+     - ``6_eco_layers.txt`` of the guard lane (run make-signoff-6)
+   * - S11
+     - Kinds with one per cluster have their second copy a grid pitch
+       away, the mix lacks MUX2, AO22, NAND3, XNOR2 and TIEHI, and the
+       counts gave no top row.
+     - low
+     - The plan's count table now has the top's row. The mix stays, and a
+       fix that needs other kinds is written in these by hand.
+     - ``3_spares.rpt`` of every level (run make-signoff-6)
+   * - S12
+     - The spares add cells, sinks and area to a base whose netlist is
+       frozen, which could push a level over its utilization band.
+     - low
+     - The RTL stays frozen and the spares are layout cells. Release 1.2
+       is the base that the guard's frozen section starts from, and every
+       level is signed off again with utilization checked.
+     - ``make check-utilization`` and every release run (run
+       make-signoff-6)
 
 Findings on release 1.0
 -----------------------

@@ -1195,9 +1195,12 @@ Metal-only guard ECO
 ``eco/guard_eco.tcl`` works on the routed base lane as before. It synthesizes
 the patched RTL with the base lane's settings, finds the changed register
 inputs by simulating both netlists, and copies the changed cones into the
-routed database as patch cells that are never placed. It then maps every
-patch cell onto a free spare of the same function (the master's name without
-drive and Vt), the nearest one to the cell's target, the new registers first.
+routed database as patch cells that are never placed. A new register is
+made the SDFH twin of its synthesized flop, as the scan swap does. The script
+counts the patch's cells by function (the master's name without drive and
+Vt) against the free spares and stops on any shortage before it edits. It
+then maps every patch cell onto a free spare of its function, the nearest one
+to the cell's target, the new registers first.
 A spare flop keeps its clock leaf, scan enable and chain links, and the script
 checks that its clock reaches it through buffers alone from the same root as
 the nearest functional flop of the new register's clock. The spare's inputs
@@ -1205,8 +1208,13 @@ leave their tie net and its outputs join the patch's nets. Dead cells stay in
 place, no cell is moved or resized, the fill stays, and there is no timing
 repair, since sizing and buffering change the base layers. The wires of every
 changed net are removed, the global route ends incrementally, and the
-detailed router routes them again. The ECO fails when a function has no free
-spare left. Such a fix must then be expressed in the spare kinds by hand.
+detailed router routes them again. A fix whose cones need other kinds must
+then be written in the spare kinds by hand. A new flop of a fix must stay on
+ungated core_clk with its enable in its D logic, since every spare flop hangs
+on an ungated leaf, and the top has no spare flop on cfg_clk.
+``scripts/eco_layers.py`` then compares the wiring of every net in the base
+and guard DEF and writes the nets and the metal and via layers that changed
+(``6_eco_layers.txt``).
 
 Sign-off's ``[frozen]`` section of ``dtl_lane_guard`` keeps ``base_layers``,
 ``placement``, ``pins``, ``outline`` and ``clock_tree`` against the routed
