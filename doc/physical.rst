@@ -1123,10 +1123,20 @@ cell of its grid that holds the top's own logic.
      - 30.4
      - 2.05%
      - 19.1
+   * - ``dtl_top``, own logic
+     - 6 x 4
+     - 9
+     - 216
+     - 22.8
+     - 4.06%
+     - 49.6
 
 The figures come from ``3_spares.rpt`` of each level's global placement in
-run spares-1. The share counts the spares against every standard cell at that
-stage, taps included, and the tie cells among the spares.
+run make-signoff-6. The share counts the spares against every standard cell
+at that stage, taps and tie cells included. At the top only 9 of the 24 grid
+cells hold enough of the top's own logic, which is spread thinly over the
+channels and strips, so a point with top logic can lie 49.6 um from the
+nearest cluster.
 
 Placement
 ~~~~~~~~~

@@ -97,11 +97,11 @@ protocol models (`apt-get install rumur`).
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
 | `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions and the project's own checks; about three hours, outside CI |
 | `make guard-sources` | copies of the RTL and the bench with the guard revision's patches (`eco/guard/`) applied |
-| `make lane-guard`, `make abstracts-guard` | the guard ECO on the routed base lane (`eco/guard_eco.tcl`), and the guard lane's views |
+| `make lane-guard`, `make abstracts-guard` | the metal-only guard ECO on the routed base lane's spare cells (`eco/guard_eco.tcl`) with its report of changed layers, and the guard lane's views |
 | `make checks-guard` | the project's own checks on the guard revision |
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
-| `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, utilization, outline and channels, flat timing across the hierarchy), and each check on its failing case |
+| `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, spare cells, utilization, outline and channels, flat timing across the hierarchy), and each check on its failing case |
 | `make bench-lane-pixels` | the top-level bench at LANE_PIXELS 4 and 8, from a copy of the package |
 | `make picture` | the layout picture above |
 | `signoff run signoff/dtl_lane.toml --only bench --out build/signoff/lane.bench` | one sign-off group of one level |
@@ -119,7 +119,7 @@ writes the partition views, synthesizes the top, and runs `signoff run
 |---|---|
 | `doc/` | specification, interface, physical plan, integration guide, design review, verification |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the SRAMs' simulation models |
-| `tb/` | the self-checking top-level testbench, its reference model and the open-item list (`pending`), all locked with release 1.0 |
+| `tb/` | the self-checking top-level testbench, its reference model and the open-item list (`pending`) |
 | `model/` | Murphi models |
 | `flow/` | ORFS configurations, constraints by level and mode, and hook scripts |
 | `signoff/` | sign-off configurations and the locked limits |
