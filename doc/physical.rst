@@ -1830,21 +1830,18 @@ cell to add, so the lanes' own hold repair at their input pins must cover it.
    * - timing repair
      - 17
 
-Open items
-~~~~~~~~~~
+Known limits
+~~~~~~~~~~~~
 
-These figures come from run top-route-13, whose settings the flow keeps.
+The port register spread and the flat setup miss on the ``ts_cmd`` inputs of
+run top-route-13 were fixed in the clock hook (runs top-route-14 and -15).
+These limits remain:
 
-* The top's port registers lie up to 53.5 ps from their mean at FF (52.2 ps
-  at SS and TT), against sign-off's 44.45 ps. The 27 late ones are the
-  ungated scoreboard and queue-control registers, which the tree builder's
-  delay buffers bring about 50 ps after the command queue's 120 gated
-  entries. Delaying the gated entries (run top-route-12) moved the mean that
-  the port budgets count from and cost 42 ps of setup.
-* Flat timing misses setup at SS by 11.9 ps on the ``ts_cmd`` inputs, which
-  reach the same late registers and carry four or five hold buffers each for
-  their hold budget of 0 from the mean.
 * The repair stage stops in the resizer (RSZ-0074) when it repairs setup on
   the routed top, so it repairs setup only where sign-off misses it (run
   top-route-10).
+* The repair stage's hold margin rests on four readings of the difference
+  between its extraction and sign-off's, on two paths.
+* The top has no spare flop on cfg_clk, and a fix whose cones need a kind
+  outside the spare mix must be written in the spare kinds by hand.
 * Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.
