@@ -51,8 +51,11 @@ export PDN_TCL = $(DTL_ROOT)/flow/scripts/pdn.tcl
 # less the growth that the clock tree, hold buffers and timing repair still bring
 export DTL_UTILIZATION_BAND = 42 53
 
-# Placement
+# Placement. The resizer fixes slew to 15% under the 200 ps limit at placement
+# and at global routing, since a routed flop output of run make-signoff-6
+# reached 213 ps where the estimate had met the limit.
 export PLACE_DENSITY = 0.60
+export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(DTL_ROOT)/flow/scripts/global_place_post.tcl
 # Spare clusters on a grid of columns and rows over the core, kept clear of
 # the core edge and the macros (row halo and a micron) by the given microns
