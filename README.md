@@ -41,10 +41,17 @@ at 889 ps, typical corner), and the top counts each partition copy at its
 own run's figure. Release 1.0's figures are those of its record
 (`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
 
-**Release 1.0, commit `3616e63`.** It is rebuilt from its commit:
-`git clone` this repository, `git checkout 3616e63`, and run `make signoff`
-with an empty build folder (run make-signoff-3, 158 minutes, gave SIGNOFF
-PASS at every level of both revisions).
+**Earlier releases.** Each release was signed off against the limits files
+of its own commit, and its run is repeated from that commit: `git clone`
+this repository, `git checkout` the commit, and run `make signoff` with an
+empty build folder and the limits files as that commit holds them. Release
+1.1 is commit `0b25c89` (run make-signoff-5, 194 minutes) and release 1.0 is
+commit `3616e63` (run make-signoff-3, 158 minutes). The limits held for the
+project today add power goals that release 1.0 misses (52.45 mW a lane
+against 41.0 mW). At commit `3616e63` sign-off's lock item, which compares
+the commit's limits files with today's, therefore fails, while every other
+item judges the commit's own limits. That repeat has not been run. Release
+1.1's limits files equal today's.
 
 **RTL freeze.** The base revision's RTL and bench are frozen at commit
 `d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
