@@ -23,6 +23,10 @@ foreach inst $cells {
   if {$slvt >= $wanted} {
     break
   }
+  # Leave the dont_touch spares, which odb refuses to swap
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regsub {_(L|R)$} [[$inst getMaster] getName] _SL twin] && [set master [$db findMaster $twin]] ne "NULL"} {
     $inst swapMaster $master
     incr slvt
