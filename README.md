@@ -41,6 +41,29 @@ at 889 ps, typical corner), and the top counts each partition copy at its
 own run's figure. Release 1.0's figures are those of its record
 (`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
 
+**Release 1.2, not yet released.** Every level now carries spare cells in
+its base layers, and the guard revision is a metal-only ECO on the routed
+base lane that takes 22 of them into use, so that both revisions share every
+base layer, fill included ("Perpignan-DTL physical plan", Spare cells).
+
+| Level | Clusters | Spare cells | Area (um2) | Share of cells |
+|---|---|---|---|---|
+| `dtl_lane`, each of four | 15 | 360 | 38.1 | 1.43% |
+| `dtl_decode` | 12 | 288 | 30.4 | 2.05% |
+| `dtl_top`, own logic | 9 | 216 | 22.8 | 4.06% |
+
+The guard stepping adds, moves and removes no cell. In run make-signoff-6 it
+took 22 spares, routed 51 changed nets again, and the router changed the
+wiring of 92 nets on V1 and M2 to M5, so the stepping changes those metal and
+via masks. Sign-off's `frozen` check of the guard lane passed with
+`base_layers`, `placement`, `pins`, `outline` and `clock_tree` kept. That
+run, a fresh-clone `make signoff`, gave SIGNOFF PASS for `dtl_decode`, and
+`dtl_lane` and `dtl_lane_guard` failed only electrical, on one flop output at
+213 ps against 200 ps in the base lane. The partitions' resizer now repairs
+slew with a 15% margin, and a lane rebuilt so passed electrical. Release 1.2
+needs one more `make signoff` from a fresh clone. Until then release 1.1 is
+the release, and the tables below give its figures.
+
 **Earlier releases.** Each release was signed off against the limits files
 of its own commit, and its run is repeated from that commit: `git clone`
 this repository, `git checkout` the commit, and run `make signoff` with an
