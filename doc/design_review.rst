@@ -385,7 +385,9 @@ change.
      - The margin stays at 10 ps. A script that pairs the stage's and
        sign-off's hold at every endpoint is not written, so the margin
        rests on those readings.
-     - sign-off's hold of ``dtl_top`` at every corner (run make-signoff-6)
+     - sign-off's hold of ``dtl_top`` at every corner (run make-signoff-6:
+       met, but the stage read FF hold 10.3 ps above sign-off's +1.0 ps, so
+       the finding stays open)
    * - S7
      - If the guard top were built by the top's flow, its repairs would add
        and move cells, and the stepping would not be metal-only at the top.

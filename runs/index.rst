@@ -308,6 +308,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - release 1.1: SIGNOFF PASS at all five levels; 38.81, 20.61 and 178.19 mW
+   * - make-signoff-6
+     - every level of both revisions with spare cells, from a fresh clone
+     - RTL to GDS, metal-only guard ECO, release runs, hand-off, project checks
+     - +47.8, +15.2, +44.0; flat +12.5 (guard +11.2)
+     - 0
+     - +10.0, +8.4, +1.0; flat +10.0
+     - 0
+     - 0 (sign-off)
+     - decode PASS; lanes fail one slew (213 ps), tops only levels and record; guard ECO 0 cells added or moved, 92 nets rewired
 
 Records
 -------
@@ -346,3 +355,4 @@ Records
    partitions-route-5
    make-signoff-4
    make-signoff-5
+   make-signoff-6

@@ -134,3 +134,86 @@ cluster, and the worst paths changed. The guard's patch costs 19.2 ps
 against its base lane, about what release 1.1's cost (18.4 ps) with its 20
 new cells placed beside their loads, so the guard lane's fall follows the
 base lane's.
+
+With the margin, the lane was rebuilt from placement in the working build
+(flow of commit ``2da6298``, not a fresh clone) and its whole sign-off run
+passed, electrical among its 29 groups:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 186 s
+    figures: ... cell_area_um2=3925.9 wire_length_um=1.5371e+05 setup_slack_ns=0.058073 hold_slack_ns=0.011119
+    SIGNOFF PASS dtl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The decode partition and the guard lane were not rebuilt with the margin in
+this session.
+
+Top
+---
+
+The routed top's repair stage repaired hold in its typical session (5.8 to
+12.6 ps, every signal net routed again) and found nothing to repair at SS
+and FF. Both tops passed every group but ``levels``, which reads the lanes'
+failed runs, and ``record``, whose cell area moved by 2.4%:
+
+.. code-block:: text
+
+    Routed top before repair: setup WNS 199.1 ps (fast), hold WNS 11.3 ps (fast), 0 slew and 0 capacitance violations
+    SIGNOFF FAIL dtl_top (not signed off): 28 passed; failed: levels, record
+      fail dtl_lane: build/signoff/dtl_lane/report.json says FAIL
+      fail cell_area_um2: 524.01, recorded as 536.94 (within 10.7)
+
+Sign-off read hold at FF at +1.0 ps where the stage read +11.3 ps. That is
+10.3 ps of optimism in the stage's extraction, more than the 9.0 ps that set
+its 10 ps margin, and the top's hold fell by 6.5 ps from release 1.1. The
+path was not traced in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - This run
+   * - top setup at SS (ps)
+     - +48.7
+     - +44.0
+   * - top hold at SS / TT / FF (ps)
+     - +11.7 / +17.2 / +7.5
+     - +11.5 / +12.6 / +1.0
+   * - flat setup at SS, base / guard (ps)
+     - +37.4 / +38.3
+     - +12.5 / +11.2
+   * - flat hold at SS / FF (ps)
+     - +11.7 / +7.5
+     - +11.5 / +10.0
+   * - core_clk insertion, mean and skew at SS (ps)
+     - 458.2, 56.8
+     - 454.0, 72.5
+   * - power, whole design (mW)
+     - 178.19
+     - 178.24
+   * - top's own cell area (um2)
+     - 536.94
+     - 524.01
+
+Flat setup fell by 24.9 ps, more than the 10 ps that a change may cost
+without its cause, on ``ts_cmd_slot[0]`` into ``u_scoreboard.outstanding``,
+the scoreboard registers that were late in runs top-route-13 and -14. The
+top's 18 spare flops joined its register tree, and the skew across the design
+rose from 56.8 to 72.5 ps, so the tree is the likely cause. It was not traced
+in this session.
+
+Checks
+------
+
+``make checks`` and ``make checks-guard`` passed, spare cells, scan shift
+through the spare links and four-state simulation among them. ``make
+test-checks`` failed because the SLVT check's failing case could not swap the
+``dont_touch`` spares to SLVT. Its input script now leaves them, and the
+run's test-checks were repeated on its databases after the fix (log
+below). ``make signoff`` took 209 minutes and ended with FAIL for the
+partitions' and tops' release runs and test-checks.
+
+Not done: the decode partition and the guard lane with the slew margin, the
+cause of the flat setup fall and of the top's FF hold reading, and a fresh
+clone ``make signoff`` on the current flow, which release 1.2 needs.

@@ -60,9 +60,12 @@ via masks. Sign-off's `frozen` check of the guard lane passed with
 run, a fresh-clone `make signoff`, gave SIGNOFF PASS for `dtl_decode`, and
 `dtl_lane` and `dtl_lane_guard` failed only electrical, on one flop output at
 213 ps against 200 ps in the base lane. The partitions' resizer now repairs
-slew with a 15% margin, and a lane rebuilt so passed electrical. Release 1.2
-needs one more `make signoff` from a fresh clone. Until then release 1.1 is
-the release, and the tables below give its figures.
+slew with a 15% margin, and a lane rebuilt so passed its whole sign-off run.
+Both tops passed every group but `levels`, which reads the lanes' runs, and
+`record`. Flat setup fell to +12.5 ps at SS (release 1.1: +37.4 ps) and the
+top's hold at FF to +1.0 ps, both untraced (`runs/make-signoff-6.rst`).
+Release 1.2 needs one more `make signoff` from a fresh clone. Until then
+release 1.1 is the release, and the tables in this file give its figures.
 
 **Earlier releases.** Each release was signed off against the limits files
 of its own commit, and its run is repeated from that commit: `git clone`
