@@ -209,9 +209,11 @@ Checks
 ``make checks`` and ``make checks-guard`` passed, spare cells, scan shift
 through the spare links and four-state simulation among them. ``make
 test-checks`` failed because the SLVT check's failing case could not swap the
-``dont_touch`` spares to SLVT. Its input script now leaves them, and the
-run's test-checks were repeated on its databases after the fix (log
-below). ``make signoff`` took 209 minutes and ended with FAIL for the
+``dont_touch`` spares to SLVT. Its input script now leaves them, and
+``make test-checks`` repeated on the run's databases after the fix passed,
+every check failing on its bad input (the spare check with a cut tie and a
+flop off its leaf, and the ECO layer report with an unknown via, among
+them). ``make signoff`` took 209 minutes and ended with FAIL for the
 partitions' and tops' release runs and test-checks.
 
 Not done: the decode partition and the guard lane with the slew margin, the
