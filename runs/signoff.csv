@@ -17,18 +17,18 @@ dtl_decode,wire_length_um,97149
 dtl_lane,bench_ds_read_latency,4
 dtl_lane,bench_lane_pixels,8
 dtl_lane,bench_plane_tile_cycles,32
-dtl_lane,cell_area_um2,3929.28
+dtl_lane,cell_area_um2,3925.9
 dtl_lane,core_area_um2,10905.2
 dtl_lane,die_area_um2,11379.1
 dtl_lane,excepted_endpoints,0
 dtl_lane,exceptions,2
-dtl_lane,hold_slack_ns,0.010011
+dtl_lane,hold_slack_ns,0.011119
 dtl_lane,period_ns,0.889
-dtl_lane,power_mw,38.8388
-dtl_lane,setup_slack_ns,0.047822
+dtl_lane,power_mw,38.8864
+dtl_lane,setup_slack_ns,0.058073
 dtl_lane,synth_cells,22987
 dtl_lane,timed_endpoints,17860
-dtl_lane,wire_length_um,153772
+dtl_lane,wire_length_um,153712
 dtl_lane_guard,bench_ds_read_latency,4
 dtl_lane_guard,bench_lane_pixels,8
 dtl_lane_guard,bench_plane_tile_cycles,32

@@ -62,6 +62,10 @@ export DTL_SPARE_EDGE = 6.5
 export DTL_SPARE_LOGIC_RADIUS = 10
 export DTL_SPARE_HALO = 3.2
 export DTL_SPARE_CLOCK = core_clk
+# The spare flops join the top's register tree on its leaves once it is
+# built, not as sinks of the tree builder ("Perpignan-DTL physical plan",
+# Spare cells)
+export DTL_SPARE_CLOCK_AFTER_TREE = 1
 
 # Clock tree. The stock tree builder builds the tree of the top's own
 # registers, and the hook then balances its clock gates' branches under each
@@ -120,8 +124,10 @@ export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
 # Hold margin of the repair sessions on the routed top with one corner each
 # (top_route_repair.tcl). The stage's extraction read hold up to 9.0 ps better
-# than sign-off's (run make-signoff-5), so the margin covers that and 1 ps.
-export DTL_ROUTED_HOLD_MARGIN = 10
+# than sign-off's in run make-signoff-5 and 10.3 ps better in run
+# make-signoff-6 (axi inputs into the decode partition at FF: +11.3 here,
+# +1.0 ps at sign-off), so the margin covers the larger and 4.7 ps.
+export DTL_ROUTED_HOLD_MARGIN = 15
 
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the
