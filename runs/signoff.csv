@@ -2,18 +2,18 @@ name,figure,value
 dtl_decode,bench_ds_read_latency,4
 dtl_decode,bench_lane_pixels,8
 dtl_decode,bench_plane_tile_cycles,32
-dtl_decode,cell_area_um2,2247.54
+dtl_decode,cell_area_um2,2245.76
 dtl_decode,core_area_um2,9611.95
 dtl_decode,die_area_um2,10045
 dtl_decode,excepted_endpoints,0
 dtl_decode,exceptions,2
-dtl_decode,hold_slack_ns,0.008361
+dtl_decode,hold_slack_ns,0.012671
 dtl_decode,period_ns,0.889
-dtl_decode,power_mw,20.6733
-dtl_decode,setup_slack_ns,0.015225
+dtl_decode,power_mw,20.7316
+dtl_decode,setup_slack_ns,0.032725
 dtl_decode,synth_cells,12046
 dtl_decode,timed_endpoints,12480
-dtl_decode,wire_length_um,97149
+dtl_decode,wire_length_um,97467
 dtl_lane,bench_ds_read_latency,4
 dtl_lane,bench_lane_pixels,8
 dtl_lane,bench_plane_tile_cycles,32
