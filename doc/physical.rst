@@ -1169,16 +1169,8 @@ free, since a ``dont_touch`` flop stops the clock tree builder.
 A spare flop is complete in the base revision, so that taking it into use
 moves neither the tree nor a chain:
 
-* In the partitions CLK is on ``core_clk`` before the tree is built, so the
-  tree builder makes every spare flop a sink of an ungated leaf like any
-  functional register. At the top it stays open until the tree is built, and
-  the hook after the tree then puts it on the nearest leaf of the free
-  register tree (``DTL_SPARE_CLOCK_AFTER_TREE``). The top's free register
-  tree is small and local, and with the 18 spare flops among its sinks it
-  spread over the core (run make-signoff-6: 112 to 130 sinks, an average sink
-  wire of 103 to 145 um, depth 3 to 4 and a repair buffer at its root); its
-  registers then arrived about 20 ps earlier against the partitions' in flat
-  timing, and flat setup fell from +37.4 to +12.5 ps on the ``ts_*`` inputs.
+* CLK is on ``core_clk`` before the tree is built, so the tree builder makes
+  every spare flop a sink of an ungated leaf like any functional register.
 * SE is on ``scan_enable``, and the stitching puts the spare flops on the
   chains in their serpentine order. A chain therefore shifts through them.
 * D is tied low. In functional mode the flop captures 0 at every edge, and

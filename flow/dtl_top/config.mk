@@ -62,10 +62,6 @@ export DTL_SPARE_EDGE = 6.5
 export DTL_SPARE_LOGIC_RADIUS = 10
 export DTL_SPARE_HALO = 3.2
 export DTL_SPARE_CLOCK = core_clk
-# The spare flops join the top's register tree on its leaves once it is
-# built, not as sinks of the tree builder ("Perpignan-DTL physical plan",
-# Spare cells)
-export DTL_SPARE_CLOCK_AFTER_TREE = 1
 
 # Clock tree. The stock tree builder builds the tree of the top's own
 # registers, and the hook then balances its clock gates' branches under each
@@ -126,8 +122,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (top_route_repair.tcl). The stage's extraction read hold up to 9.0 ps better
 # than sign-off's in run make-signoff-5 and 10.3 ps better in run
 # make-signoff-6 (axi inputs into the decode partition at FF: +11.3 here,
-# +1.0 ps at sign-off), so the margin covers the larger and 4.7 ps.
-export DTL_ROUTED_HOLD_MARGIN = 15
+# +1.0 ps at sign-off), so the margin covers the larger and 1.7 ps. A session
+# of one corner cannot see setup at another, and at 15 ps the fast session
+# padded one axi input with a 107 ps delay cell (a trial on run
+# make-signoff-6's partitions: flat setup -93.1 ps), so the margin is kept
+# as small as the spread allows and the sessions use only the flow's cells.
+export DTL_ROUTED_HOLD_MARGIN = 12
 
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the

@@ -42,13 +42,11 @@ proc add_buffer {master name input output x y} {
 }
 
 # Find the buffers that drive register clock pins outside the clock gates,
-# the leaves of the free tree. A block's clock pin (the top's partitions) is
-# no register of this level.
+# the leaves of the free tree
 set leaves {}
 foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -139,37 +137,6 @@ dict for {sram pins} $sram_clocks {
   puts "Hung [$sram getName] on [$tap getName] through [$buffer getName],\
     [llength $pins] [expr {$gated ? {gate} : {SRAM}}] clock pins"
   incr index
-}
-
-# Spare flops whose clock pins the spares stage left open
-# (DTL_SPARE_CLOCK_AFTER_TREE, the top): each becomes one more sink of the
-# nearest leaf of the free tree, which is where the tree builder puts a
-# functional register.
-set hung 0
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} {
-    continue
-  }
-  lassign [box_centre [$inst getBBox]] pin_x pin_y
-  set nearest ""
-  set best 0
-  foreach leaf $leaves {
-    lassign [box_centre [$leaf getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "No leaf of the free tree for spare flop [$inst getName]"
-  }
-  $clock_pin connect [[$nearest findITerm Y] getNet]
-  incr hung
-}
-if {$hung} {
-  puts "Hung $hung spare flops on the nearest leaves of the free tree"
 }
 
 # Split each clock net over the constraints' fanout limit between its buffer

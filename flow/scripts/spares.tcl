@@ -167,20 +167,12 @@ proc place_cluster {insts x y} {
   }
 }
 
-# Nets that the spare flops join. With DTL_SPARE_CLOCK_AFTER_TREE set to 1
-# their clock pins stay open here, and the hook after the clock tree
-# (cts_post.tcl) puts each on the nearest leaf of the free register tree.
-# The top's free register tree is small and local; with the spare flops
-# among its sinks it spread over the core (run make-signoff-6: 112 to 130
-# sinks, an average sink wire of 103 to 145 um, depth 3 to 4 and a repair
-# buffer at its root), and its registers arrived 20 ps earlier against the
-# partitions' in flat timing.
+# Nets that the spare flops join
 set scan_enable [[$block findBTerm scan_enable] getNet]
 set clock_net [[$block findBTerm $::env(DTL_SPARE_CLOCK)] getNet]
 if {$clock_net eq "NULL"} {
   error "Spares: port $::env(DTL_SPARE_CLOCK) has no net"
 }
-set clock_after_tree [expr {[info exists ::env(DTL_SPARE_CLOCK_AFTER_TREE)] && $::env(DTL_SPARE_CLOCK_AFTER_TREE)}]
 
 # Create each cluster. Gate inputs and flop D pins go to tie-low cells of at
 # most twelve loads, outputs stay open, and gates, ties and tie nets are
@@ -206,7 +198,7 @@ foreach centre $centres {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           switch [[$iterm getMTerm] getName] {
-            CLK { if {!$clock_after_tree} { $iterm connect $clock_net } }
+            CLK { $iterm connect $clock_net }
             SE { $iterm connect $scan_enable }
             SI {}
             default { lappend tied_pins $iterm }

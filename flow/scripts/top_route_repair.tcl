@@ -28,6 +28,10 @@ if {[llength $::env(CORNERS)] == 1} {
 } else {
   load_design $input.odb 5_route.sdc
 }
+# Repair with the flow's cells only. Without this the sessions took the
+# kit's delay cells, which the flow leaves out, and one HB4xp67 on an axi
+# input cost 107 ps at SS.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
