@@ -317,6 +317,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - decode PASS; lanes fail one slew (213 ps), tops only levels and record; guard ECO 0 cells added or moved, 92 nets rewired
+   * - top-route-16
+     - ``dtl_top`` on run make-signoff-6's partitions
+     - synthesis to GDS, flat timing
+     - flat -93.1
+     - not read
+     - flat -1.3 (FF)
+     - 0
+     - not run
+     - spare flops hung on free leaves after the tree, hold margin 15 ps: flat skew 49.3 ps, but long leaf wires and a delay cell from the FF session; not taken
 
 Records
 -------
@@ -356,3 +365,4 @@ Records
    make-signoff-4
    make-signoff-5
    make-signoff-6
+   top-route-16
