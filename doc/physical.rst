@@ -1695,15 +1695,21 @@ both corners loaded cfg_clk takes the wrong latency.
 Three more sessions of the same script then load the typical, the slow and
 the fast corner alone, read the committed constraints as sign-off does,
 extract the previous session's database and repair hold on every path,
-cfg_clk's among them, to 10 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way,
+cfg_clk's among them, to 12 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way,
 or keep the database when nothing misses. The margin is set from the
 measured difference between this extraction and sign-off's, which runs both
 ways. The stage read the path that missed in run top-route-9 at -7.3 ps
 where sign-off read -1.4 ps. It read the path from ``scan_in[0]`` into a
 cfg_clk register at +3.8 ps at TT in run make-signoff-4 where sign-off read
 -0.6 ps, and at +12.4 ps at SS and +6.6 ps at FF in run make-signoff-5 where
-sign-off read +3.4 ps and +0.1 ps. The largest optimistic difference is
-9.0 ps, and the margin covers it with 1 ps to spare. The stage keeps its own
+sign-off read +3.4 ps and +0.1 ps. In run make-signoff-6 it read
+``axi_arready`` into the decode partition at +11.3 ps at FF where sign-off
+read +1.0 ps. The largest optimistic difference is 10.3 ps, and the margin
+covers it with 1.7 ps to spare. A session of one corner cannot see setup at
+the other corners, so the margin is kept no larger than that: at 15 ps the
+fast session padded an axi input with a 107 ps delay cell, and flat setup
+fell to -93.1 ps (run top-route-16). Every session repairs with the flow's
+cells only (its dont-use list). The stage keeps its own
 extraction rather than sign-off's parasitics, because sign-off runs only once
 the flow has ended.
 That miss was at TT, which no session timed then, so the typical session was
@@ -1840,8 +1846,13 @@ These limits remain:
 * The repair stage stops in the resizer (RSZ-0074) when it repairs setup on
   the routed top, so it repairs setup only where sign-off misses it (run
   top-route-10).
-* The repair stage's hold margin rests on four readings of the difference
-  between its extraction and sign-off's, on two paths.
+* The repair stage's hold margin rests on five readings of the difference
+  between its extraction and sign-off's, on three paths, and a session of
+  one corner repairs hold without seeing setup at the others.
+* The top's 18 spare flops are sinks of the tree builder and spread the
+  top's free register tree over the core, which cost flat setup about 25 ps
+  (run make-signoff-6, traced in run top-route-16); hanging them on the
+  existing leaves instead lengthened those leaves and broke flat hold.
 * The top has no spare flop on cfg_clk, and a fix whose cones need a kind
   outside the spare mix must be written in the spare kinds by hand.
 * Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.
