@@ -32,19 +32,19 @@ dtl_lane,wire_length_um,153712
 dtl_lane_guard,bench_ds_read_latency,4
 dtl_lane_guard,bench_lane_pixels,8
 dtl_lane_guard,bench_plane_tile_cycles,32
-dtl_lane_guard,cell_area_um2,3929.28
+dtl_lane_guard,cell_area_um2,3925.9
 dtl_lane_guard,core_area_um2,10905.2
 dtl_lane_guard,die_area_um2,11379.1
 dtl_lane_guard,eco_cells,0
 dtl_lane_guard,excepted_endpoints,0
 dtl_lane_guard,exceptions,2
-dtl_lane_guard,hold_slack_ns,0.010013
+dtl_lane_guard,hold_slack_ns,0.011142
 dtl_lane_guard,period_ns,0.889
-dtl_lane_guard,power_mw,38.8437
-dtl_lane_guard,setup_slack_ns,0.028644
+dtl_lane_guard,power_mw,38.8892
+dtl_lane_guard,setup_slack_ns,0.037127
 dtl_lane_guard,synth_cells,23121
 dtl_lane_guard,timed_endpoints,17864
-dtl_lane_guard,wire_length_um,154439
+dtl_lane_guard,wire_length_um,154385
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
