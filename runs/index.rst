@@ -326,6 +326,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - not run
      - spare flops hung on free leaves after the tree, hold margin 15 ps: flat skew 49.3 ps, but long leaf wires and a delay cell from the FF session; not taken
+   * - top-route-17
+     - ``dtl_top`` on run make-signoff-6's partitions
+     - synthesis to GDS, flat timing
+     - flat +7.7
+     - not read
+     - flat +10.0 (FF)
+     - 0
+     - not run
+     - the release flow's top (spare flops as tree sinks, repair on the flow's cells, 12 ps margin): flat timing passes
 
 Records
 -------
@@ -366,3 +375,4 @@ Records
    make-signoff-5
    make-signoff-6
    top-route-16
+   top-route-17
