@@ -119,15 +119,15 @@ export SETUP_SLACK_MARGIN = 40
 export DTL_HOLD_APART = cfg_clk
 export SKIP_INCREMENTAL_REPAIR = 1
 # Hold margin of the repair sessions on the routed top with one corner each
-# (top_route_repair.tcl). The stage's extraction read hold up to 9.0 ps better
-# than sign-off's in run make-signoff-5 and 10.3 ps better in run
-# make-signoff-6 (axi inputs into the decode partition at FF: +11.3 here,
-# +1.0 ps at sign-off), so the margin covers the larger and 1.7 ps. A session
-# of one corner cannot see setup at another, and at 15 ps the fast session
-# padded one axi input with a 107 ps delay cell (a trial on run
-# make-signoff-6's partitions: flat setup -93.1 ps), so the margin is kept
-# as small as the spread allows and the sessions use only the flow's cells.
-export DTL_ROUTED_HOLD_MARGIN = 12
+# (top_route_repair.tcl). The sessions once read hold up to 10.3 ps better
+# than sign-off (runs make-signoff-5 and -6), because they took the port
+# budgets' reference register before reading the wires; they now read the
+# constraints after the extracted wires, as sign-off does, and read the axi
+# inputs' FF hold at +0.3 ps where sign-off read +0.27 ps (run top-route-17).
+# A session of one corner cannot see setup at another (at 15 ps the fast
+# session padded an axi input with a 107 ps delay cell, run top-route-16),
+# so the margin stays small: 5 ps, for the wires that a repair routes again.
+export DTL_ROUTED_HOLD_MARGIN = 5
 
 # Routing: slew, setup and hold repair on global routing in a hook of its
 # own. The slew margin keeps the long fill links to the four lanes under the

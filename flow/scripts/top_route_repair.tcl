@@ -13,18 +13,29 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set input $::env(DTL_REPAIR_INPUT)
-if {[llength $::env(CORNERS)] == 1} {
-  # One corner: the committed constraints as sign-off reads them, with the
-  # port budgets at this corner's mean arrival
+set one_corner_session [expr {[llength $::env(CORNERS)] == 1}]
+if {$one_corner_session} {
+  # One corner: the committed constraints as sign-off reads them, after the
+  # extracted wires as sign-off reads them, so that each port budget counts
+  # from the register nearest this corner's mean arrival on those wires.
+  # Read before the wires, the budgets took their reference register from
+  # clock arrivals without wire delay: at FF it arrived 17.7 ps after
+  # sign-off's reference register, and the session read the axi inputs' hold
+  # 17.7 ps above sign-off's (run top-route-17). That, not the extraction,
+  # was the difference that the hold margin had to cover.
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$input.odb
+  source $::env(LAYER_PARASITICS_FILE)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_route_$::env(CORNERS)_before.spef
+  read_spef $::env(RESULTS_DIR)/5_4_route_$::env(CORNERS)_before.spef
   set ::clock_tree_built 1
   source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc
   if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
   }
-  source $::env(LAYER_PARASITICS_FILE)
 } else {
   load_design $input.odb 5_route.sdc
 }
@@ -88,9 +99,11 @@ proc repair_figures {stage apart} {
   return $figures
 }
 
-define_process_corner -ext_model_index 0 X
 set stem [expr {$one_corner ? "5_4_route_$hold_scene" : "5_4_route"}]
-extract_routed ${stem}_before
+if {!$one_corner_session} {
+  define_process_corner -ext_model_index 0 X
+  extract_routed ${stem}_before
+}
 set before [repair_figures before $apart]
 
 # Keep the routed database as it is when nothing misses. Setup is repaired to
