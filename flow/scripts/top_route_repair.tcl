@@ -110,7 +110,7 @@ set before [repair_figures before $apart]
 # sign-off's limit only. Held to the flow's 40 ps margin, the repair stopped on
 # a net that its global route did not join (RSZ-0074, run top-route-10).
 # The sessions of one corner repair hold to DTL_ROUTED_HOLD_MARGIN ps, which
-# covers the difference between this extraction and sign-off's.
+# covers the change in the wires that such a repair routes again.
 set setup_margin 0
 set hold_margin [expr {$one_corner ? $::env(DTL_ROUTED_HOLD_MARGIN) : 0}]
 if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin
