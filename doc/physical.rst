@@ -1693,27 +1693,29 @@ from cfg_clk's registers are left out of its figures and repairs, since with
 both corners loaded cfg_clk takes the wrong latency.
 
 Three more sessions of the same script then load the typical, the slow and
-the fast corner alone, read the committed constraints as sign-off does,
-extract the previous session's database and repair hold on every path,
-cfg_clk's among them, to 12 ps (``DTL_ROUTED_HOLD_MARGIN``) in the same way,
-or keep the database when nothing misses. The margin is set from the
-measured difference between this extraction and sign-off's, which runs both
-ways. The stage read the path that missed in run top-route-9 at -7.3 ps
-where sign-off read -1.4 ps. It read the path from ``scan_in[0]`` into a
-cfg_clk register at +3.8 ps at TT in run make-signoff-4 where sign-off read
--0.6 ps, and at +12.4 ps at SS and +6.6 ps at FF in run make-signoff-5 where
-sign-off read +3.4 ps and +0.1 ps. In run make-signoff-6 it read
-``axi_arready`` into the decode partition at +11.3 ps at FF where sign-off
-read +1.0 ps. The largest optimistic difference is 10.3 ps, and the margin
-covers it with 1.7 ps to spare. A session of one corner cannot see setup at
-the other corners, so the margin is kept no larger than that: at 15 ps the
-fast session padded an axi input with a 107 ps delay cell, and flat setup
-fell to -93.1 ps (run top-route-16). Every session repairs with the flow's
-cells only (its dont-use list). The stage keeps its own
-extraction rather than sign-off's parasitics, because sign-off runs only once
-the flow has ended.
-That miss was at TT, which no session timed then, so the typical session was
-added. It comes first, since a session that repairs routes every signal net
+the fast corner alone, extract the previous session's database, read the
+committed constraints after the extracted wires as sign-off does, and repair
+hold on every path, cfg_clk's among them, to 5 ps (``DTL_ROUTED_HOLD_MARGIN``)
+in the same way, or keep the database when nothing misses. The sessions once
+read the constraints before the wires, and they read hold on port paths up
+to 10.3 ps above sign-off's figure: ``scan_in[0]`` into a cfg_clk register
+at +3.8 ps at TT in run make-signoff-4 where sign-off read -0.6 ps, +12.4 and
++6.6 ps at SS and FF in run make-signoff-5 against +3.4 and +0.1 ps, and
+``axi_arready`` into the decode partition at +11.3 ps at FF in run
+make-signoff-6 against +1.0 ps. The margin had been raised to 10 ps to cover
+that. Run top-route-17 showed the cause: a port budget takes as its
+reference the register nearest the mean clock arrival, and read before the
+wires the fast session chose one that arrived 17.7 ps after sign-off's, and
+read that path 17.7 ps too high. Read after the wires, it read +0.3 ps where
+sign-off read +0.27 ps. The margin now covers only the
+change in the wires that a repair routes again. A session of one corner
+cannot see setup at the others, so the margin stays small: at 15 ps the fast
+session padded an axi input with a 107 ps delay cell and flat setup fell to
+-93.1 ps (run top-route-16). Every session repairs with the flow's cells
+only (its dont-use list). The stage keeps its own extraction rather than
+sign-off's parasitics, because sign-off runs only once the flow has ended.
+The typical session was added when the scan path above missed at TT in run
+make-signoff-4, which no session timed then. It comes first, since a session that repairs routes every signal net
 again (about fifteen minutes on this top), and the slow and fast sessions
 then judge the final wires.
 
@@ -1846,9 +1848,8 @@ These limits remain:
 * The repair stage stops in the resizer (RSZ-0074) when it repairs setup on
   the routed top, so it repairs setup only where sign-off misses it (run
   top-route-10).
-* The repair stage's hold margin rests on five readings of the difference
-  between its extraction and sign-off's, on three paths, and a session of
-  one corner repairs hold without seeing setup at the others.
+* A repair session of one corner repairs hold without seeing setup at the
+  other corners.
 * The top's 18 spare flops are sinks of the tree builder and spread the
   top's free register tree over the core, which cost flat setup about 25 ps
   (run make-signoff-6, traced in run top-route-16); hanging them on the
