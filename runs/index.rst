@@ -334,7 +334,7 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - flat +10.0 (FF)
      - 0
      - not run
-     - the release flow's top (spare flops as tree sinks, repair on the flow's cells, 12 ps margin): flat timing passes
+     - spare flops as tree sinks, repair on the flow's cells, 12 ps margin: flat timing passes; sign-off hold +0.27 ps at FF, which the repair session had read 17.7 ps too high, from its reference register
 
 Records
 -------

@@ -29,5 +29,26 @@ Flat timing passed:
 
 The ``ts_*`` inputs stay the flat setup's worst paths, 4.8 ps below run
 make-signoff-6, for the cause traced in run top-route-16 (the top's spare
-flops in its free register tree). Sign-off was not run on this top; the
-release flow's run is make-signoff-7.
+flops in its free register tree).
+
+Sign-off's size, placement, routing and slack groups passed on this top
+(``signoff run --only``, not a whole run): setup +41.0 ps at SS, hold
++0.27 ps at FF on ``axi_arready`` into the decode partition, where the fast
+session had read +12.5 ps. An OpenROAD session that loaded the fast corner
+as that session does, extracted the wires and then read the committed
+constraints read the same path at +18.0 ps before any change, with
+``spare_3_sdfh_0/CLK`` (266.5 ps) as the budget's reference register, where
+sign-off's was ``u_link.lane_fill_plane_data[37]/CLK`` (248.8 ps). The
+difference of 17.7 ps is the whole difference in slack. The session had
+chosen its reference register from clock arrivals without wire delay, since
+it read the constraints before the wires; sign-off reads them after.
+
+The script was changed to read the constraints after extracting, and a fast
+session of it on this top's ``5_route.odb`` then read:
+
+.. code-block:: text
+
+    Routed top before repair: setup WNS 202.6 ps (fast), hold WNS 0.3 ps (fast), 0 slew and 0 capacitance violations
+
+that is, sign-off's +0.27 ps. The release flow's run with that change is
+make-signoff-7.
