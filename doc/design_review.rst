@@ -382,12 +382,16 @@ change.
      - The routed top's 10 ps hold margin covers the largest measured
        difference (9.0 ps) by 1 ps, from four readings on two paths.
      - medium
-     - The margin stays at 10 ps. A script that pairs the stage's and
-       sign-off's hold at every endpoint is not written, so the margin
-       rests on those readings.
-     - sign-off's hold of ``dtl_top`` at every corner (run make-signoff-6:
-       met, but the stage read FF hold 10.3 ps above sign-off's +1.0 ps, so
-       the finding stays open)
+     - Traced in run top-route-17: the sessions read the constraints
+       before the extracted wires, so a port budget's reference register,
+       the one nearest the mean clock arrival, was chosen on arrivals
+       without wire delay (17.7 ps after sign-off's at FF). They now read
+       the constraints after the wires, as sign-off does, use only the
+       flow's cells, and repair to a 5 ps margin for the wires that a
+       repair routes again.
+     - the fast session's reading against sign-off's on one top (run
+       top-route-17: +0.3 against +0.27 ps), and sign-off's hold of
+       ``dtl_top`` at every corner (run make-signoff-7)
    * - S7
      - If the guard top were built by the top's flow, its repairs would add
        and move cells, and the stepping would not be metal-only at the top.
