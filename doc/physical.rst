@@ -1125,18 +1125,20 @@ cell of its grid that holds the top's own logic.
      - 19.1
    * - ``dtl_top``, own logic
      - 6 x 4
-     - 9
-     - 216
-     - 22.8
-     - 4.06%
-     - 49.6
+     - 7
+     - 168
+     - 17.8
+     - 3.16%
+     - 41.0
 
 The figures come from ``3_spares.rpt`` of each level's global placement in
-run make-signoff-6. The share counts the spares against every standard cell
-at that stage, taps and tie cells included. At the top only 9 of the 24 grid
+run make-signoff-7. The share counts the spares against every standard cell
+at that stage, taps and tie cells included. At the top only 7 of the 24 grid
 cells hold enough of the top's own logic, which is spread thinly over the
-channels and strips, so a point with top logic can lie 49.6 um from the
-nearest cluster.
+channels and strips, so a point with top logic can lie 41.0 um from the
+nearest cluster. The count follows the top's placement: in run
+make-signoff-6, on other partition views, 9 grid cells qualified (216 cells,
+22.8 um2, 4.06%, 49.6 um).
 
 Placement
 ~~~~~~~~~
@@ -1850,7 +1852,13 @@ These limits remain:
   top-route-10).
 * A repair session of one corner repairs hold without seeing setup at the
   other corners.
-* The top's 18 spare flops are sinks of the tree builder and spread the
+* The top times a partition's outputs through its Liberty view, which holds
+  one delay for each pin pair. The decode partition's fast view gives
+  ``core_clk`` to ``fill_plane_valid`` 186.3 ps where flat timing finds
+  143.7 ps, so the top's hold repair misses what flat timing sees: two
+  paths into the link registers failed flat hold at FF by 9.9 and 2.0 ps
+  (run make-signoff-7). No stage of the flow pads such paths yet.
+* The top's spare flops (14 in run make-signoff-7) are sinks of the tree builder and spread the
   top's free register tree over the core, which cost flat setup about 25 ps
   (run make-signoff-6, traced in run top-route-16); hanging them on the
   existing leaves instead lengthened those leaves and broke flat hold.

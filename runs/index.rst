@@ -335,6 +335,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - not run
      - spare flops as tree sinks, repair on the flow's cells, 12 ps margin: flat timing passes; sign-off hold +0.27 ps at FF, which the repair session had read 17.7 ps too high, from its reference register
+   * - make-signoff-7
+     - every level of both revisions with spare cells, from a fresh clone
+     - RTL to GDS, metal-only guard ECO, release runs, hand-off, project checks
+     - +58.1, +32.7, +40.3; flat +11.2 (guard +11.7)
+     - 0
+     - +11.1, +12.7, +6.9; flat -9.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - partitions and guard lane PASS, tops PASS; flat hold fails at FF on two decode fill paths; guard ECO 0 cells added or moved, 90 nets rewired
 
 Records
 -------
@@ -376,3 +385,4 @@ Records
    make-signoff-6
    top-route-16
    top-route-17
+   make-signoff-7

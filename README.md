@@ -25,8 +25,8 @@ of every level: `dtl_lane`, `dtl_decode`, `dtl_lane_guard`, `dtl_top` and
 lowers the power on the workload by gating each SRAM's clock pins with its
 registered access enables, with the same clock, function, interface and
 outline as release 1.0. The table below and the one under "Targets and
-results" give that run's figures. Later commits change only documents and
-run records.
+results" give that run's figures. Later commits carry the work on release
+1.2 below; release 1.1 is rebuilt from its own commit.
 
 | Level | Release 1.0 (mW) | Release 1.1 (mW) | Goal (mW) |
 |---|---|---|---|
@@ -45,27 +45,29 @@ own run's figure. Release 1.0's figures are those of its record
 its base layers, and the guard revision is a metal-only ECO on the routed
 base lane that takes 22 of them into use, so that both revisions share every
 base layer, fill included ("Perpignan-DTL physical plan", Spare cells).
+Figures from run make-signoff-7, a fresh-clone `make signoff`:
 
 | Level | Clusters | Spare cells | Area (um2) | Share of cells |
 |---|---|---|---|---|
 | `dtl_lane`, each of four | 15 | 360 | 38.1 | 1.43% |
 | `dtl_decode` | 12 | 288 | 30.4 | 2.05% |
-| `dtl_top`, own logic | 9 | 216 | 22.8 | 4.06% |
+| `dtl_top`, own logic | 7 | 168 | 17.8 | 3.16% |
 
-The guard stepping adds, moves and removes no cell. In run make-signoff-6 it
-took 22 spares, routed 51 changed nets again, and the router changed the
-wiring of 92 nets on V1 and M2 to M5, so the stepping changes those metal and
-via masks. Sign-off's `frozen` check of the guard lane passed with
-`base_layers`, `placement`, `pins`, `outline` and `clock_tree` kept. That
-run, a fresh-clone `make signoff`, gave SIGNOFF PASS for `dtl_decode`, and
-`dtl_lane` and `dtl_lane_guard` failed only electrical, on one flop output at
-213 ps against 200 ps in the base lane. The partitions' resizer now repairs
-slew with a 15% margin, and a lane rebuilt so passed its whole sign-off run.
-Both tops passed every group but `levels`, which reads the lanes' runs, and
-`record`. Flat setup fell to +12.5 ps at SS (release 1.1: +37.4 ps) and the
-top's hold at FF to +1.0 ps, both untraced (`runs/make-signoff-6.rst`).
-Release 1.2 needs one more `make signoff` from a fresh clone. Until then
-release 1.1 is the release, and the tables in this file give its figures.
+The guard stepping adds, moves and removes no cell. It took 22 spares, routed
+49 changed nets again, and the router changed the wiring of 90 nets on V1 to
+V4 and M2 to M5, so the stepping changes those metal and via masks and no
+other. Sign-off's `frozen` check of the guard lane passed with `base_layers`,
+`placement`, `pins`, `outline` and `clock_tree` kept. In that run `dtl_lane`
+(setup +58.1 ps, 38.89 mW), `dtl_decode` (+32.7 ps, 20.73 mW) and
+`dtl_lane_guard` (+37.1 ps, 38.89 mW) gave SIGNOFF PASS in their release
+runs, and so did `dtl_top` (setup +40.3 ps, hold +6.9 ps at FF, 178.47 mW)
+and `dtl_top_guard` (178.48 mW). The project's flat timing check failed at FF in both
+revisions on two paths from the decode partition's fill outputs into the
+top's link registers (-9.9 and -2.0 ps), which the top's own timing reads
+through the partition's Liberty view 42.6 ps too slow and so never repairs
+(`runs/make-signoff-7.rst`). Until that is fixed and a fresh-clone run
+passes, release 1.1 is the release, and the tables in this file give its
+figures.
 
 **Earlier releases.** Each release was signed off against the limits files
 of its own commit, and its run is repeated from that commit: `git clone`
