@@ -168,7 +168,7 @@ run (``levels``):
     SIGNOFF PASS dtl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS dtl_top_guard: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Top setup +40.3 ps at SS (release 1.1: +48.7 ps), hold +6.9 ps at FF (+7.5 ps),
+Top setup +40.3 ps at SS (release 1.1: +48.7 ps), hold +6.9 ps at FF (guard top +6.1 ps; release 1.1: +7.5 ps),
 power on the workload 178.47 mW (guard top 178.48 mW; release 1.1: 178.19 mW),
 cell area of the top's own logic 528.0 um2. The setup fall of 8.4 ps against
 release 1.1 lies within the 10 ps that the release allows.
