@@ -191,10 +191,11 @@ utilization and outline, and failed flat timing at FF in both revisions:
 
 (guard revision: setup +11.7 ps, hold -9.9 ps on the same two endpoints).
 Both are the top's link registers for the decode partition's fill outputs.
-The capture clock of ``u_link.lane_fill_plane_valid`` reaches it at 321.1 ps
-at FF, through ``clock_leaf_split_buffer_8`` (44.5 ps, a long leaf) and the
-repair buffer ``wire2836``; the top's registers reach at most 298.5 ps. The
-launch is ``u_decode/u_fill.plane_valid_register`` at 266.4 ps.
+In the hold check the capture clock of ``u_link.lane_fill_plane_valid``
+reaches it at 321.1 ps at FF (late derate in), through
+``clock_leaf_split_buffer_8`` (44.5 ps, a long leaf) and the repair buffer
+``wire2836``, and the launch clock reaches
+``u_decode/u_fill.plane_valid_register`` at 266.4 ps.
 
 The top's own timing reads this path through the decode partition's fast
 Liberty view, whose arc from ``core_clk`` to ``fill_plane_valid`` is
