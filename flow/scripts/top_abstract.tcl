@@ -69,6 +69,103 @@ if {$stage < 4} {
   puts "Set $zeroed clock tree paths to zero in the ideal-clock view"
 }
 
+# write_timing_model gives each clock-to-output arc the latest arrival at the
+# output, and the top times hold with that one arc. Where an output's earliest
+# path is shorter (the decode partition's fill_plane_valid: 156 ps from its
+# own register, 225 ps from the reset register at the fast corner), hold at
+# the top reads too well. The views that serve hold therefore carry each
+# output's earliest arrival instead: the fast and the typical view. The slow
+# view keeps the latest, since it decides setup. Each output's table is
+# shifted by its earliest minus its latest arrival at the port, measured in
+# this session with the same constraints; both paths end in the port's one
+# driver, so the shift holds along the table's load axis. An output with a
+# clocked arc and no measured pair stops the session.
+if {$corner in {fast typ}} {
+  set shifts {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pair {}
+    foreach rf {rise fall} {
+      set arrivals {}
+      foreach min_max {min max} {
+        set path_end [find_timing_paths -path_delay $min_max -${rf}_to $port]
+        if {[llength $path_end] == 1} {
+          lappend arrivals [sta::time_sta_ui [$path_end data_arrival_time]]
+        }
+      }
+      if {[llength $arrivals] == 2} {
+        dict set pair $rf $arrivals
+      }
+    }
+    if {[dict size $pair] == 2} {
+      dict set shifts $name $pair
+    }
+  }
+
+  set lib_in [open $lib_file]
+  set lines [split [read $lib_in] "\n"]
+  close $lib_in
+  set pin ""
+  set timing_type ""
+  set table ""
+  set shifted {}
+  set missing {}
+  set out_lines {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set timing_type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set timing_type ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> timing_type]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+    } elseif {$timing_type eq "rising_edge" && $table ne "" \
+                && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      if {![dict exists $shifts $pin]} {
+        lappend missing $pin
+      } else {
+        lassign [dict get $shifts $pin $table] early late
+        set shift [expr {$early - $late}]
+        set values [join [lmap value [split $values ,] {
+          format %.5f [expr {[string trim $value] + $shift}]
+        }] ,]
+        set line "$head$values$tail"
+        dict set shifted $pin $table $shift
+      }
+      set table ""
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set table ""
+    }
+    lappend out_lines $line
+  }
+  set missing [lsort -unique $missing]
+  if {[llength $missing] > 0} {
+    puts "Error: no earliest and latest arrival measured at [llength $missing] outputs with a\
+      clock-to-output arc: [lrange $missing 0 9]"
+    exit 1
+  }
+  set lib_out [open $lib_file w]
+  puts -nonewline $lib_out [join $out_lines "\n"]
+  close $lib_out
+
+  # Each output's shift, largest first, for the record
+  set rows {}
+  dict for {name tables} $shifted {
+    lappend rows [list $name [dict get $tables rise] [dict get $tables fall]]
+  }
+  set rows [lsort -real -index 1 [lsort -real -index 2 $rows]]
+  set shift_out [open $out_dir/${design}_$corner.early w]
+  puts $shift_out "# output, rise shift (ps), fall shift (ps): earliest minus latest\
+    clock-to-output at the $corner corner, written by top_abstract.tcl"
+  foreach row $rows {
+    puts $shift_out [format "%s %.1f %.1f" {*}$row]
+  }
+  close $shift_out
+  set worst [lindex $rows 0]
+  puts [format "Shifted %d outputs of %s to their earliest arrival at the %s corner;\
+    the largest shift %.1f ps rise, %.1f ps fall on %s" \
+    [llength $rows] $design $corner [lindex $worst 1] [lindex $worst 2] [lindex $worst 0]]
+}
+
 # Record the mean clock arrival of the partition's registers after its clock
 # pin. The top's tree drives the pin so that this mean meets the common
 # target, and the view's clock tree paths give only the earliest and the
