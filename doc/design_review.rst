@@ -501,3 +501,21 @@ Findings of the design team
      - medium
      - Each lane takes its number on ``lane_id``, tied at the top.
      - every bench run that checks pixels
+   * - D3
+     - ``write_timing_model`` gives a partition output one clock-to-output
+       arc, from its latest path. Where the earliest path is shorter, the
+       top times hold with the latest: the decode partition's
+       ``fill_plane_valid`` reads 192 ps in its fast view, its own register
+       reaches the pin in 126 ps, and flat timing found hold misses of
+       -9.9 and -2.0 ps at FF on the two fill outputs into the top's link
+       registers, which the top's repair and sign-off had passed (run
+       make-signoff-7).
+     - high
+     - The fast and typical views carry each output's earliest arrival,
+       shifted from the latest by what the partition's own session measures
+       at that port (up to 84 ps in the decode partition and 152 ps in the
+       lane at FF). The slow view keeps the latest, since it decides setup,
+       so hold at SS on partition outputs rests on flat timing at SS.
+     - flat timing at SS and FF across the hierarchy in ``make checks``
+       and ``make checks-guard``, and sign-off's hold of ``dtl_top`` at
+       every corner (run make-signoff-8, not yet)

@@ -1582,7 +1582,7 @@ Partition views
 ~~~~~~~~~~~~~~~
 
 ``flow/scripts/top_abstract.tcl`` writes the views of each partition from its
-placed database (``3_place.odb``) into ``build/flow/abstracts``, in one
+routed database (``6_final.odb``) into ``build/flow/abstracts``, in one
 OpenROAD session for each corner (slow, typ and fast). With several corners
 loaded, ``write_timing_model`` would give the fast view the slow
 clock-to-output. Each session reads the partition's own SDC with its
@@ -1594,6 +1594,23 @@ power at default activity, and the slow session also writes the LEF view
 (``write_abstract_lef -bloat_occupied_layers``). The partitions time only the
 slow and fast corners, so ``flow/top.mk`` names the typical libraries for the
 typical view, which sign-off uses for power.
+
+``write_timing_model`` gives each output one clock-to-output arc, from the
+latest path that reaches it, and the top times hold with the same arc. Where
+an output's earliest path is much shorter, hold at the top then reads too
+well: in run make-signoff-7 the decode partition's ``fill_plane_valid`` read
+192 ps in the fast view, while its own register reaches the pin in 126 ps,
+and flat timing found a hold miss of -9.9 ps at FF that the top's repair and
+sign-off had passed (finding D3). The fast and typical sessions therefore
+measure, at every output, the earliest and the latest arrival with the same
+constraints, and shift the output's delay table by the difference. Both
+paths end in the port's one driver, so the shift holds along the table's
+load axis. The shifts go to ``build/flow/abstracts/PARTITION_CORNER.early``,
+largest first; an output with a clocked arc and no measured pair stops the
+session. The slow view keeps the latest arrival, since it decides setup, so
+the top's hold at SS on partition outputs is judged by flat timing at SS.
+Setup at TT and FF on those outputs reads too well in turn; it binds at SS,
+where the view is the latest.
 
 Before the clock tree the arcs are written with ideal clocks, but
 ``write_timing_model`` still gives the insertion delay of the unbuffered clock
