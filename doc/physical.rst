@@ -1870,11 +1870,10 @@ These limits remain:
 * A repair session of one corner repairs hold without seeing setup at the
   other corners.
 * The top times a partition's outputs through its Liberty view, which holds
-  one delay for each pin pair. The decode partition's fast view gives
-  ``core_clk`` to ``fill_plane_valid`` 186.3 ps where flat timing finds
-  143.7 ps, so the top's hold repair misses what flat timing sees: two
-  paths into the link registers failed flat hold at FF by 9.9 and 2.0 ps
-  (run make-signoff-7). No stage of the flow pads such paths yet.
+  one delay for each pin pair. The fast and typical views carry each
+  output's earliest arrival and the slow view its latest (Partition views),
+  so hold at SS and setup at TT and FF on partition outputs read too well
+  at the top, and only flat timing at SS judges that hold.
 * The top's spare flops (14 in run make-signoff-7) are sinks of the tree builder and spread the
   top's free register tree over the core, which cost flat setup about 25 ps
   (run make-signoff-6, traced in run top-route-16); hanging them on the
