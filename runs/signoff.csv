@@ -48,34 +48,34 @@ dtl_lane_guard,wire_length_um,154385
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
-dtl_top,cell_area_um2,528.044
+dtl_top,cell_area_um2,559.391
 dtl_top,core_area_um2,91157.4
 dtl_top,die_area_um2,91157.4
 dtl_top,excepted_endpoints,8
 dtl_top,exceptions,5
-dtl_top,hold_slack_ns,0.00692
+dtl_top,hold_slack_ns,0.006421
 dtl_top,max_delays_ns,10.889
 dtl_top,period_ns,0.889
 dtl_top,plane_tile_pixel_cycles,256
-dtl_top,power_mw,178.466
-dtl_top,setup_slack_ns,0.040346
+dtl_top,power_mw,178.542
+dtl_top,setup_slack_ns,0.04274
 dtl_top,synth_cells,1534
 dtl_top,timed_endpoints,5834
-dtl_top,wire_length_um,68965.4
+dtl_top,wire_length_um,69814.8
 dtl_top_guard,bench_ds_read_latency,4
 dtl_top_guard,bench_lane_pixels,8
 dtl_top_guard,bench_plane_tile_cycles,32
-dtl_top_guard,cell_area_um2,528.044
+dtl_top_guard,cell_area_um2,559.391
 dtl_top_guard,core_area_um2,91157.4
 dtl_top_guard,die_area_um2,91157.4
 dtl_top_guard,excepted_endpoints,8
 dtl_top_guard,exceptions,5
-dtl_top_guard,hold_slack_ns,0.006073
+dtl_top_guard,hold_slack_ns,0.006421
 dtl_top_guard,max_delays_ns,10.889
 dtl_top_guard,period_ns,0.889
 dtl_top_guard,plane_tile_pixel_cycles,256
-dtl_top_guard,power_mw,178.477
-dtl_top_guard,setup_slack_ns,0.040346
+dtl_top_guard,power_mw,178.554
+dtl_top_guard,setup_slack_ns,0.04274
 dtl_top_guard,synth_cells,1534
 dtl_top_guard,timed_endpoints,5834
-dtl_top_guard,wire_length_um,68965.4
+dtl_top_guard,wire_length_um,69814.8
