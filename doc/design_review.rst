@@ -517,5 +517,6 @@ Findings of the design team
        lane at FF). The slow view keeps the latest, since it decides setup,
        so hold at SS on partition outputs rests on flat timing at SS.
      - flat timing at SS and FF across the hierarchy in ``make checks``
-       and ``make checks-guard``, and sign-off's hold of ``dtl_top`` at
-       every corner (run make-signoff-8, not yet)
+       and ``make checks-guard`` (run make-signoff-8: hold +10.1 ps at SS
+       and +8.4 ps at FF in both revisions), and sign-off's hold of
+       ``dtl_top`` at every corner (same run: +10.1, +10.6 and +6.4 ps)

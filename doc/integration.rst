@@ -198,20 +198,20 @@ other half. Your grid's drop up to the M9 straps comes on top of this.
      - 0.61% on VDD and on VSS
    * - ``dtl_lane``
      - 1%
-     - 0.40%
+     - 0.42%
    * - ``dtl_decode``
      - 1%
-     - 0.30%
+     - 0.35%
 
-The drops are those of run make-signoff-5 (release 1.1), at the power that
+The drops are those of run make-signoff-8 (release 1.2), at the power that
 sign-off measures on the workload of the top-level bench at TT, in which each
 SRAM counts with its Liberty power on the workload plus the specification's
 fixed share (3 mW for each 128x64 bank, 6 mW for each 256x128 SRAM).
-On that workload the block draws 178.19 mW: 38.81 mW in each lane,
-20.61 mW in the decode partition and 2.34 mW in the top's own cells. Each
+On that workload the block draws 178.54 mW: 38.89 mW in each lane,
+20.73 mW in the decode partition and 2.27 mW in the top's own cells. Each
 SRAM's clock pins are gated by its access enables, so an idle bank draws
 only its leakage and the specification's fixed share. The guard revision
-draws 178.20 mW.
+draws 178.55 mW.
 
 Guard revision
 --------------
@@ -315,7 +315,8 @@ These figures are estimates:
 Open items
 ----------
 
-None. Release 1.1 (run make-signoff-5) passes the release run of sign-off
-at every level of both revisions, with nothing on the open-item list. Note
+None. Release 1.2 (run make-signoff-8) passes the release run of sign-off
+at every level of both revisions, with nothing on the open-item list, and
+the project's own checks pass on its databases. Note
 that sign-off's DRC runs the kit's deck on a sample of each level's windows
 (185 of the top's 925), as every release run has.

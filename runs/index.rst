@@ -344,6 +344,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - partitions and guard lane PASS, tops PASS; flat hold fails at FF on two decode fill paths; guard ECO 0 cells added or moved, 90 nets rewired
+   * - make-signoff-8
+     - every level of both revisions, from a fresh clone
+     - RTL to GDS, metal-only guard ECO, release runs, hand-off, project checks
+     - +58.1, +32.7, +42.7; flat +17.2 (guard +16.9)
+     - 0
+     - +11.1, +12.7, +6.4; flat +8.4 (FF)
+     - 0
+     - 0 (sign-off)
+     - release 1.2: all five release runs PASS, project checks pass; fast and typical views with each output's earliest arrival
 
 Records
 -------
@@ -386,3 +395,4 @@ Records
    top-route-16
    top-route-17
    make-signoff-7
+   make-signoff-8

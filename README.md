@@ -11,41 +11,22 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Routed top (run make-signoff-5), drawn from the routed top and partition
+*Routed top (run make-signoff-8), drawn from the routed top and partition
 databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
-**Release 1.1, commit `0b25c89`.** One `make signoff` from a fresh clone
-(run make-signoff-5) built both revisions from their RTL and gave SIGNOFF
+**Release 1.2, commit `127f37b`.** One `make signoff` from a fresh clone
+(run make-signoff-8) built both revisions from their RTL and gave SIGNOFF
 PASS in the release run (`signoff run --release`: every check, nothing open)
 of every level: `dtl_lane`, `dtl_decode`, `dtl_lane_guard`, `dtl_top` and
 `dtl_top_guard`. The hand-off views of both revisions were written, and
-`make checks`, `make checks-guard` and `make test-checks` passed. Release 1.1
-lowers the power on the workload by gating each SRAM's clock pins with its
-registered access enables, with the same clock, function, interface and
-outline as release 1.0. The table below and the one under "Targets and
-results" give that run's figures. Later commits carry the work on release
-1.2 below; release 1.1 is rebuilt from its own commit.
-
-| Level | Release 1.0 (mW) | Release 1.1 (mW) | Goal (mW) |
-|---|---|---|---|
-| `dtl_lane`, each of four | 52.45 | 38.81 | 41.0 |
-| `dtl_lane_guard` | 52.46 | 38.81 | 41.0 |
-| `dtl_decode` | 24.23 | 20.61 | 21.5 |
-| `dtl_top`, whole design | 236.2 | 178.19 | 188.0 |
-| `dtl_top_guard`, whole design | 236.25 | 178.20 | 188.0 |
-
-Power is sign-off's figure on the workload of the top-level bench (1,703 ns
-at 889 ps, typical corner), and the top counts each partition copy at its
-own run's figure. Release 1.0's figures are those of its record
-(`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
-
-**Release 1.2, not yet released.** Every level now carries spare cells in
-its base layers, and the guard revision is a metal-only ECO on the routed
-base lane that takes 22 of them into use, so that both revisions share every
-base layer, fill included ("Perpignan-DTL physical plan", Spare cells).
-Figures from run make-signoff-7, a fresh-clone `make signoff`:
+`make checks`, `make checks-guard` and `make test-checks` passed. Release 1.2
+puts spare cells into the base layers of every level and delivers the guard
+revision as a metal-only ECO on them, so that both revisions share every
+base layer, fill included ("Perpignan-DTL physical plan", Spare cells). The
+clock, function, interface and outline are those of release 1.1. The tables
+below and under "Targets and results" give that run's figures.
 
 | Level | Clusters | Spare cells | Area (um2) | Share of cells |
 |---|---|---|---|---|
@@ -53,28 +34,35 @@ Figures from run make-signoff-7, a fresh-clone `make signoff`:
 | `dtl_decode` | 12 | 288 | 30.4 | 2.05% |
 | `dtl_top`, own logic | 7 | 168 | 17.8 | 3.16% |
 
-The guard stepping adds, moves and removes no cell. It took 22 spares, routed
-49 changed nets again, and the router changed the wiring of 90 nets on V1 to
-V4 and M2 to M5, so the stepping changes those metal and via masks and no
-other. Sign-off's `frozen` check of the guard lane passed with `base_layers`,
-`placement`, `pins`, `outline` and `clock_tree` kept. In that run `dtl_lane`
-(setup +58.1 ps, 38.89 mW), `dtl_decode` (+32.7 ps, 20.73 mW) and
-`dtl_lane_guard` (+37.1 ps, 38.89 mW) gave SIGNOFF PASS in their release
-runs, and so did `dtl_top` (setup +40.3 ps, hold +6.9 ps at FF, 178.47 mW)
-and `dtl_top_guard` (178.48 mW). The project's flat timing check failed at FF in both
-revisions on two paths from the decode partition's fill outputs into the
-top's link registers (-9.9 and -2.0 ps), which the top's own timing reads
-through the partition's Liberty view 42.6 ps too slow and so never repairs
-(`runs/make-signoff-7.rst`). Until that is fixed and a fresh-clone run
-passes, release 1.1 is the release, and the tables in this file give its
-figures.
+Each cluster holds two SDFHx1 flops (sinks of the `core_clk` tree and links
+of a scan chain, D tied low), 18 gates of 12 kinds and four tie-low cells;
+the mix and the placement rule are in the plan. The guard stepping adds, moves and removes no cell. It takes 22
+spares (2 SDFHx1 and 20 gates), routes 49 changed nets again, and the
+router changes the wiring of 90 nets on V1 to V4 and M2 to M5, so the
+stepping changes those metal and via masks and no other. Sign-off's
+`frozen` check of the guard lane passed with `base_layers`, `placement`,
+`pins`, `outline` and `clock_tree` kept.
+
+| Level | Release 1.0 (mW) | Release 1.1 (mW) | Release 1.2 (mW) | Goal (mW) |
+|---|---|---|---|---|
+| `dtl_lane`, each of four | 52.45 | 38.81 | 38.89 | 41.0 |
+| `dtl_lane_guard` | 52.46 | 38.81 | 38.89 | 41.0 |
+| `dtl_decode` | 24.23 | 20.61 | 20.73 | 21.5 |
+| `dtl_top`, whole design | 236.2 | 178.19 | 178.54 | 188.0 |
+| `dtl_top_guard`, whole design | 236.25 | 178.20 | 178.55 | 188.0 |
+
+Power is sign-off's figure on the workload of the top-level bench (1,703 ns
+at 889 ps, typical corner), and the top counts each partition copy at its
+own run's figure. Release 1.0's figures are those of its record
+(`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
 
 **Earlier releases.** Each release was signed off against the limits files
 of its own commit, and its run is repeated from that commit: `git clone`
 this repository, `git checkout` the commit, and run `make signoff` with an
 empty build folder and the limits files as that commit holds them. Release
-1.1 is commit `0b25c89` (run make-signoff-5, 194 minutes) and release 1.0 is
-commit `3616e63` (run make-signoff-3, 158 minutes). The limits held for the
+1.1 is commit `0b25c89` (run make-signoff-5, 194 minutes), the same design
+without spare cells, whose guard revision adds 22 cells with new base
+layers; release 1.0 is commit `3616e63` (run make-signoff-3, 158 minutes). The limits held for the
 project today add power goals that release 1.0 misses (52.45 mW a lane
 against 41.0 mW). At commit `3616e63` sign-off's lock item, which compares
 the commit's limits files with today's, therefore fails, while every other
@@ -95,26 +83,27 @@ together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +56.1 / +22.2 / +48.7 ps (sign-off); flat +37.4 ps at SS (guard revision +38.3 ps) | make-signoff-5 |
-| `cfg_clk` setup | 1778 ps | within the top's +48.7 ps (sign-off) | make-signoff-5 |
-| Hold, every corner | >= 0 | lane +10.7 ps, decode +9.2 ps, top +11.7 / +17.2 / +7.5 ps at SS / TT / FF (sign-off); flat +11.7 ps at SS, +7.5 ps at FF | make-signoff-5 |
-| Power on the workload | lane 41.0 mW, decode 21.5 mW, whole design 188.0 mW | 38.81 mW, 20.61 mW, 178.19 mW (guard revision 38.81 and 178.20 mW) | make-signoff-5 |
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +58.1 / +32.7 / +42.7 ps (sign-off); flat +17.2 ps at SS (guard revision +16.9 ps) | make-signoff-8 |
+| `cfg_clk` setup | 1778 ps | within the top's +42.7 ps (sign-off) | make-signoff-8 |
+| Hold, every corner | >= 0 | lane +11.1 ps, decode +12.7 ps, top +10.1 / +10.6 / +6.4 ps at SS / TT / FF (sign-off); flat +10.1 ps at SS, +8.4 ps at FF | make-signoff-8 |
+| Power on the workload | lane 41.0 mW, decode 21.5 mW, whole design 188.0 mW | 38.89 mW, 20.73 mW, 178.54 mW (guard revision 38.89 and 178.55 mW) | make-signoff-8 |
 | Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | bench `workload`, guard bench |
 | Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
 | Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 458.2 ps mean, 484.9 ps at most, cfg_clk 475.1 ps from the core_clk port at SS (flat) | make-signoff-5 |
-| Skew | 100 ps, 80 ps in a partition | 56.8 ps at SS, 52.3 ps at FF across the design (flat); lane 40.9 ps, decode 29.9 ps; every level passes sign-off's clocks check, the top's port registers at most 15.5 ps (SS) from their mean against 44.45 ps | make-signoff-5 |
-| SLVT share | at most 32% of cells | lane 5.3% (guard lane 5.3%), decode 3.1%, top 10.6% on the routed levels (`make check-slvt`) | make-signoff-5 |
-| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | make-signoff-5 |
-| Utilization on the routed database | lanes 46%, decode 52% | 46.5% (guard lane 46.5%), 52.5% (`make check-utilization`) | make-signoff-5 |
-| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-5 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | make-signoff-5 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.40%, decode 0.30%; top 0.61% on VDD and on VSS (estimates: each bank counts its Liberty power plus 3 mW) | make-signoff-5 |
-| Placed cells | about 124,000 | 137,935 on the routed levels (4 x 29,293 + 16,206 + 4,557, as `make check-slvt` counts them) | make-signoff-5 |
-| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | make-signoff-5 |
-| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | make-signoff-5 |
-| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | 22 cells added, 0 moved; the guard lane gives SIGNOFF PASS (+37.7 ps, hold +10.7 ps) | make-signoff-5 |
-| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +37.4 ps setup at SS, +7.5 ps hold at FF; guard: flat +38.3 ps, +7.5 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | make-signoff-5 |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 447.1 ps mean, 469.2 ps at most, cfg_clk 456.8 ps from the core_clk port at SS (flat) | make-signoff-8 |
+| Skew | 100 ps, 80 ps in a partition | 70.7 ps at SS, 62.4 ps at FF across the design (flat); lane 34.9 ps, decode 28.9 ps; every level passes sign-off's clocks check, the top's port registers at most 23.2 ps from their mean against 44.45 ps | make-signoff-8 |
+| SLVT share | at most 32% of cells | lane 5.2% (guard lane 5.2%), decode 3.1%, top 9.2% on the routed levels (`make check-slvt`) | make-signoff-8 |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | make-signoff-8 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.8% (guard lane 46.8%), 52.9% (`make check-utilization`) | make-signoff-8 |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-8 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | make-signoff-8 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.42%, decode 0.35%; top 0.61% (estimates: each bank counts its Liberty power plus 3 mW) | make-signoff-8 |
+| Placed cells | about 124,000 | 139,396 on the routed levels (4 x 29,506 + 16,571 + 4,801, as `make check-slvt` counts them), spare cells included | make-signoff-8 |
+| Spare cells | every level's base layers | lane 360, decode 288, top 168 (`3_spares.rpt`) | make-signoff-8 |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | make-signoff-8 |
+| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | make-signoff-8 |
+| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | metal-only: 22 spares taken, 0 cells added, moved or removed, 90 nets rewired on V1-V4 and M2-M5; the guard lane gives SIGNOFF PASS (+37.1 ps, hold +11.1 ps) | make-signoff-8 |
+| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +17.2 ps setup at SS, +8.4 ps hold at FF; guard: flat +16.9 ps, +8.4 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | make-signoff-8 |
 
 ## Using the repository
 
@@ -130,7 +119,7 @@ protocol models (`apt-get install rumur`).
 | `make final` | both partitions to GDS |
 | `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
-| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions and the project's own checks; about three hours, outside CI |
+| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions and the project's own checks; about four hours, outside CI |
 | `make guard-sources` | copies of the RTL and the bench with the guard revision's patches (`eco/guard/`) applied |
 | `make lane-guard`, `make abstracts-guard` | the metal-only guard ECO on the routed base lane's spare cells (`eco/guard_eco.tcl`) with its report of changed layers, and the guard lane's views |
 | `make checks-guard` | the project's own checks on the guard revision |
