@@ -78,8 +78,9 @@ that make applies to a copy.
 Slack is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
 with scan flops, clock gates, 5% derates, the specification's uncertainty and
 extracted wires, from the levels' whole sign-off runs. The top is timed on
-the partitions' views, and flat timing reads every level's netlist and wires
-together.
+the partitions' views, whose fast and typical views carry each output's
+earliest clock-to-output and whose slow view its latest, and flat timing
+reads every level's netlist and wires together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -104,6 +105,12 @@ together.
 | Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | make-signoff-8 |
 | Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | metal-only: 22 spares taken, 0 cells added, moved or removed, 90 nets rewired on V1-V4 and M2-M5; the guard lane gives SIGNOFF PASS (+37.1 ps, hold +11.1 ps) | make-signoff-8 |
 | Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +17.2 ps setup at SS, +8.4 ps hold at FF; guard: flat +16.9 ps, +8.4 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | make-signoff-8 |
+
+Flat setup fell from +37.4 ps in release 1.1 to +17.2 ps: the top's 14
+spare flops join its free register tree and spread it over the core, which
+costs the `ts_cmd` inputs into the scoreboard about 20 ps
+(`runs/make-signoff-8.rst`, traced in run top-route-16). The top's hold at
+TT fell by 6.6 ps, within the 10 ps that the release allows.
 
 ## Using the repository
 
