@@ -108,7 +108,7 @@ reads every level's netlist and wires together.
 
 Flat setup fell from +37.4 ps in release 1.1 to +17.2 ps: the top's 14
 spare flops join its free register tree and spread it over the core, which
-costs the `ts_cmd` inputs into the scoreboard about 20 ps
+costs the `ts_cmd` inputs into the scoreboard that much
 (`runs/make-signoff-8.rst`, traced in run top-route-16). The top's hold at
 TT fell by 6.6 ps, within the 10 ps that the release allows.
 
