@@ -80,6 +80,14 @@ run early_dtl_decode signoff run signoff/dtl_decode.toml -j 4 --out build/signof
 run early_dtl_top signoff run signoff/dtl_top.toml -j 4 --out build/signoff/dtl_top.early \
   --early build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v
 
+# The same databases under the 1,250 MHz grade's limits
+run early_dtl_lane_1250 signoff run signoff/dtl_lane_1250.toml -j 4 --out build/signoff/dtl_lane_1250.early \
+  --early build/flow/dtl_lane/results/asap7/dtl_lane/base/3_3_place_gp.odb
+run early_dtl_decode_1250 signoff run signoff/dtl_decode_1250.toml -j 4 --out build/signoff/dtl_decode_1250.early \
+  --early build/flow/dtl_decode/results/asap7/dtl_decode/base/3_place.odb
+run early_dtl_top_1250 signoff run signoff/dtl_top_1250.toml -j 4 --out build/signoff/dtl_top_1250.early \
+  --early build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v
+
 # Run the top-level bench at four pixels a lane as well
 run bench_lane_pixels make bench-lane-pixels
 

@@ -1,6 +1,14 @@
 # Decode partition, functional mode
 
-create_clock -name core_clk -period 889 [get_ports core_clk]
+# Speed grade, 1,125 MHz unless DTL_GRADE names the 1,250 MHz one. The top
+# keeps the same share of the period on each partition link in both grades.
+set grade 1125
+if {[info exists ::env(DTL_GRADE)]} {
+  set grade $::env(DTL_GRADE)
+}
+set core_period [dict get {1125 889 1250 800} $grade]
+set link_budget [dict get {1125 {450 600} 1250 {405 540}} $grade]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Sign-off holds the scan enable low in this mode, and the flow leaves it free so that it also repairs hold on the shift paths.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
@@ -19,7 +27,7 @@ sram_derate fakeram_256x128
 port_budget {axi_*} 540 540
 
 # Command, fill and plane links and reset, registered in the top
-port_budget {cmd_* fill_* rst} 450 600
+port_budget {cmd_* fill_* rst} {*}$link_budget
 
 # Scan, wired straight to the top's pins
 port_budget {scan_enable scan_in scan_out} 380 380

@@ -1,6 +1,14 @@
 # Lane partition, functional mode
 
-create_clock -name core_clk -period 889 [get_ports core_clk]
+# Speed grade, 1,125 MHz unless DTL_GRADE names the 1,250 MHz one. The top
+# keeps the same share of the period on each partition link in both grades.
+set grade 1125
+if {[info exists ::env(DTL_GRADE)]} {
+  set grade $::env(DTL_GRADE)
+}
+set core_period [dict get {1125 889 1250 800} $grade]
+set link_budget [dict get {1125 {450 600} 1250 {405 540}} $grade]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Sign-off holds the scan enable low in this mode, and the flow leaves it free so that it also repairs hold on the shift paths.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
@@ -19,7 +27,7 @@ sram_derate fakeregfile_128x64
 port_budget {ds_*} 380 380
 
 # Fill, plane and done links, reset and lane number, registered in the top
-port_budget {fill_* done_* rst lane_id} 450 600
+port_budget {fill_* done_* rst lane_id} {*}$link_budget
 
 # Scan, wired straight to the top's pins
 port_budget {scan_enable scan_in scan_out} 380 380

@@ -1,6 +1,12 @@
 # Top level, functional mode
 
-set core_period 889
+# Speed grade, 1,125 MHz unless DTL_GRADE names the 1,250 MHz one. Port
+# budgets stay in picoseconds in both grades.
+set grade 1125
+if {[info exists ::env(DTL_GRADE)]} {
+  set grade $::env(DTL_GRADE)
+}
+set core_period [dict get {1125 889 1250 800} $grade]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # The divider's gate passes every second high phase of core_clk, and its output has arcs from CLK only, so the latency follows the core_clk tree.
