@@ -11,6 +11,10 @@ export VERILOG_FILES = $(DTL_ROOT)/rtl/dtl_pkg.sv \
   $(wildcard $(DTL_ROOT)/rtl/decode/*.sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(DTL_ROOT)/flow/constraints/dtl_decode.func.sdc
+# The layout is closed at the 1,250 MHz grade's 800 ps and signed off in both
+# grades. ORFS cannot read the period from an SDC that computes it.
+export DTL_GRADE = 1250
+export ABC_CLOCK_PERIOD_IN_PS = 800
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNER = WC

@@ -12,6 +12,10 @@ export VERILOG_FILES = $(DTL_ROOT)/rtl/dtl_pkg.sv \
   $(wildcard $(DTL_ROOT)/rtl/top/*.sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(DTL_ROOT)/flow/constraints/dtl_top.func.sdc
+# The layout is closed at the 1,250 MHz grade's 800 ps and signed off in both
+# grades. ORFS cannot read the period from an SDC that computes it.
+export DTL_GRADE = 1250
+export ABC_CLOCK_PERIOD_IN_PS = 800
 export ADDITIONAL_LEFS = $(DTL_ABSTRACTS)/dtl_lane.lef $(DTL_ABSTRACTS)/dtl_decode.lef
 export ADDITIONAL_LIBS = $(DTL_ABSTRACTS)/dtl_lane_slow.lib $(DTL_ABSTRACTS)/dtl_decode_slow.lib
 export CORNER = WC
