@@ -78,6 +78,18 @@ dict for {cluster insts} $clusters {
       set iterm
     }]
     set tied [llength [lmap iterm $data_pins {if {![tie_net [$iterm getNet]]} continue; set iterm}]]
+
+    # A spare tie-high has no inputs, and is in use once its output has loads
+    if {![llength $data_pins]} {
+      if {![$inst isDoNotTouch]} {
+        fail "[$inst getName] is not dont_touch"
+      }
+      set net [[lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        incr taken
+      }
+      continue
+    }
     if {$tied == 0} {
       incr taken
       continue
