@@ -69,6 +69,29 @@ if {$stage < 4} {
   puts "Set $zeroed clock tree paths to zero in the ideal-clock view"
 }
 
+# Record the mean clock arrival of the partition's registers after its clock
+# pin. The top's tree drives the pin so that this mean meets the common
+# target, and the view's clock tree paths give only the earliest and the
+# latest sink, SRAMs included.
+source /opt/signoff/sdc.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+if {[dict exists $latencies core_clk]} {
+  set values [lmap {pin corners} [dict get $latencies core_clk] {lindex [dict values $corners] 0}]
+  set insertion [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  set insertion_out [open $out_dir/${design}_$corner.insertion w]
+  puts $insertion_out $insertion
+  close $insertion_out
+  puts [format "Clock arrival of %s at the %s corner: %.1f ps after the clock pin, mean of %d registers" \
+    $design $corner $insertion [llength $values]]
+}
+
+# Record the partition's power at default activity, for the top's drop analysis
+set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+set power_out [open $out_dir/${design}_$corner.power w]
+puts $power_out $power
+close $power_out
+puts [format "Power of %s at the %s corner: %.2f mW" $design $corner [expr {$power * 1e3}]]
+
 # write_timing_model gives each clock-to-output arc the latest arrival at the
 # output, and the top times hold with that one arc. Where an output's earliest
 # path is shorter (the decode partition's fill_plane_valid: 156 ps from its
@@ -81,6 +104,14 @@ if {$stage < 4} {
 # driver, so the shift holds along the table's load axis. An output with a
 # clocked arc and no measured pair stops the session.
 if {$corner in {fast typ}} {
+  # Measure without derates. write_timing_model writes nominal arcs, which the
+  # top derates like its own cells, and a shift between the early and the late
+  # derated arrival counted the derates twice, about 15 ps on a decode fill
+  # output at FF (run make-signoff-8, flat timing against the top's view).
+  set_timing_derate -early -cell_delay 1.0
+  set_timing_derate -late -cell_delay 1.0
+  set_timing_derate -early -net_delay 1.0
+  set_timing_derate -late -net_delay 1.0
   set shifts {}
   foreach port [all_outputs] {
     set name [get_full_name $port]
@@ -165,29 +196,6 @@ if {$corner in {fast typ}} {
     the largest shift %.1f ps rise, %.1f ps fall on %s" \
     [llength $rows] $design $corner [lindex $worst 1] [lindex $worst 2] [lindex $worst 0]]
 }
-
-# Record the mean clock arrival of the partition's registers after its clock
-# pin. The top's tree drives the pin so that this mean meets the common
-# target, and the view's clock tree paths give only the earliest and the
-# latest sink, SRAMs included.
-source /opt/signoff/sdc.tcl
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-if {[dict exists $latencies core_clk]} {
-  set values [lmap {pin corners} [dict get $latencies core_clk] {lindex [dict values $corners] 0}]
-  set insertion [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
-  set insertion_out [open $out_dir/${design}_$corner.insertion w]
-  puts $insertion_out $insertion
-  close $insertion_out
-  puts [format "Clock arrival of %s at the %s corner: %.1f ps after the clock pin, mean of %d registers" \
-    $design $corner $insertion [llength $values]]
-}
-
-# Record the partition's power at default activity, for the top's drop analysis
-set power [lindex [sta::design_power [sta::cmd_scene]] 3]
-set power_out [open $out_dir/${design}_$corner.power w]
-puts $power_out $power
-close $power_out
-puts [format "Power of %s at the %s corner: %.2f mW" $design $corner [expr {$power * 1e3}]]
 
 # The physical view does not depend on the corner
 if {$::env(ABSTRACT_WRITE_LEF)} {
