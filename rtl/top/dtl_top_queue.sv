@@ -23,7 +23,9 @@ module dtl_top_queue (
   logic             room;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
-  logic [2:0]       queued_next;
+  logic [2:0]       queued_kept;
+  logic [2:0]       queued_added;
+  logic [3:0]       write_select;
   logic [1:0]       entry_slot [DEPTH];
   logic [27:0]      entry_addr [DEPTH];
   logic             cmd_clk;
@@ -36,8 +38,10 @@ module dtl_top_queue (
   assign dispatch_slot = entry_slot[read_pointer];
   assign dispatch = (queued != 3'd0) & ctrl_enable & ~slot_loading[dispatch_slot];
 
-  // Track the occupancy
-  assign queued_next = queued + 3'(accept) - 3'(dispatch);
+  // Track the occupancy. The next values with and without an accept are
+  // formed ahead of it, since the accept arrives last from the port.
+  assign queued_kept = queued - 3'(dispatch);
+  assign queued_added = queued_kept + 3'd1;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -47,13 +51,17 @@ module dtl_top_queue (
       read_pointer <= 2'd0;
       cmd_valid <= 1'b0;
     end else begin
-      room <= queued_next != 3'(DEPTH);
-      queued <= queued_next;
-      write_pointer <= write_pointer + 2'(accept);
+      room <= accept ? (queued_added != 3'(DEPTH)) : (queued_kept != 3'(DEPTH));
+      queued <= accept ? queued_added : queued_kept;
+      write_pointer <= accept ? write_pointer + 2'd1 : write_pointer;
       read_pointer <= read_pointer + 2'(dispatch);
       cmd_valid <= dispatch;
     end
   end
+
+  // Decode the write entry from registers, so that an entry's clock gate
+  // enable is one gate from the port
+  assign write_select = 4'(room & ~reset) << write_pointer;
 
   // Store the commands
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
@@ -62,7 +70,7 @@ module dtl_top_queue (
     logic [1:0]  slot;
     logic [27:0] addr;
 
-    assign write = accept & (write_pointer == 2'(entry));
+    assign write = ts_cmd_valid & write_select[entry];
 
     dtl_clock_gate u_entry_clock_gate (
       .clk(core_clk),

@@ -32,6 +32,8 @@ module dtl_top_scoreboard (
   logic [SLOTS-1:0] accepted;
   logic [SLOTS-1:0] dispatched;
   logic [2:0]       outstanding [SLOTS];
+  logic [2:0]       outstanding_kept [SLOTS];
+  logic [2:0]       outstanding_added [SLOTS];
   logic [SLOTS-1:0] last_command;
   logic [SLOTS-1:0] error_clear;
   logic [SLOTS-1:0] error_set;
@@ -58,6 +60,13 @@ module dtl_top_scoreboard (
   assign accepted = {SLOTS{accept}} & (4'd1 << accept_slot);
   assign dispatched = {SLOTS{dispatch}} & (4'd1 << dispatch_slot);
 
+  // Count with and without an accept ahead of the accept itself, which
+  // arrives last from the tile scheduler's port, so that it only selects
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_count
+    assign outstanding_kept[slot] = outstanding[slot] - 3'(report[slot]);
+    assign outstanding_added[slot] = outstanding_kept[slot] + 3'd1;
+  end
+
   // Apply ERROR clears once
   // The clear request is held for a whole cfg_clk cycle. It is applied only in
   // the first core cycle, so that a bit set in the second core cycle stays set
@@ -81,7 +90,7 @@ module dtl_top_scoreboard (
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         lanes_done[slot] <= (lanes_done[slot] & {LANES{~report[slot]}}) | lanes_arrived[slot];
-        outstanding[slot] <= outstanding[slot] + 3'(accepted[slot]) - 3'(report[slot]);
+        outstanding[slot] <= accepted[slot] ? outstanding_added[slot] : outstanding_kept[slot];
       end
       tile_error <= (tile_error & ~report) | slot_arrived_error;
       slot_loading <= (slot_loading & ~report) | dispatched;
