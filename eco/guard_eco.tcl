@@ -681,7 +681,9 @@ proc source_point {net} {
 
 # Take each signal from outside the cones at the nearest buffered copy of it.
 # The flow buffered long and busy nets, and a new load on the driver's own net
-# would hang a long wire there.
+# would hang a long wire there. A copy behind a hold buffer is never taken,
+# since that delay serves one endpoint's hold: ds_req_valid reached the
+# guard's ready logic through seven of them, 46 ps short at 800 ps.
 set tapped 0
 foreach inst $new_cells {
   lassign [dict get $targets $inst] x y
@@ -695,7 +697,8 @@ foreach inst $new_cells {
     for {set index 0} {$index < [llength $copies]} {incr index} {
       foreach load [[lindex $copies $index] getITerms] {
         set buffer [$load getInst]
-        if {[$load isInputSignal] && [cell_kind [$buffer getMaster]] eq "buffer" && $buffer ni $new_cells} {
+        if {[$load isInputSignal] && [cell_kind [$buffer getMaster]] eq "buffer" && $buffer ni $new_cells
+            && ![string match hold* [$buffer getName]]} {
           lappend copies [[$buffer getFirstOutput] getNet]
         }
       }

@@ -353,6 +353,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - release 1.2: all five release runs PASS, project checks pass; fast and typical views with each output's earliest arrival
+   * - grade-timing-1
+     - release 1.2's databases at 800 ps
+     - sign-off's timing group under the ``_1250`` configurations, flat timing
+     - -16.4, -56.3, -46.3 (guard lane -51.9); flat -71.8
+     - -0.016, -3.263, -0.411 ns
+     - +11.1, +12.7, +6.4; flat +8.4 (FF)
+     - 0
+     - 0 (sign-off)
+     - misses only on fixed-budget port paths and clock gate enables
 
 Records
 -------
@@ -396,3 +405,4 @@ Records
    top-route-17
    make-signoff-7
    make-signoff-8
+   grade-timing-1
