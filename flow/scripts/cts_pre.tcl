@@ -43,3 +43,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Took [llength $::sram_clock_pins] macro and macro gate clock pins off the clock net"
+
+# Take the spare flops off the clock net where the hook hangs them on the
+# built tree instead (top_cts_post.tcl)
+set ::spare_clock_pins {}
+if {[info exists ::env(DTL_SPARE_FLOPS_AFTER_TREE)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {[string match spare_*_sdfh_* [$inst getName]] && [$iterm getNet] ne "NULL"} {
+      lappend ::spare_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+  puts "Took [llength $::spare_clock_pins] spare flop clock pins off the clock net"
+}

@@ -656,6 +656,66 @@ foreach group $groups {
   delay_group {*}$group
 }
 
+# Hang each spare flop on the clock net of the nearest register of its clock,
+# a net that a tree buffer drives, so that the spares cost the registers'
+# tree nothing. On the clock net before the tree, the 14 spares joined the
+# free register tree and spread it over the core, and flat setup fell from
+# +37.4 to +17.2 ps (runs top-route-16 and make-signoff-8). The
+# DTL_SPARE_CFG_FLOPS spares nearest the cfg_clk registers go on
+# cfg_clk, so that a fix in the register block stays metal-only.
+proc leaf_registers {clock} {
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$clock eq "core_clk" && [lindex [clock_place $iterm $::port_net] 1] ne ""} {
+      continue
+    }
+    lappend registers [list $iterm {*}[box_centre [[$iterm getInst] getBBox]]]
+  }
+  return $registers
+}
+
+proc nearest_register {registers x y} {
+  set best ""
+  foreach entry $registers {
+    lassign $entry iterm register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+set ::port_net $port_net
+set core_registers [leaf_registers core_clk]
+set cfg_registers [leaf_registers cfg_clk]
+if {[llength $::spare_clock_pins] && (![llength $core_registers] || ![llength $cfg_registers])} {
+  error "No free core_clk or cfg_clk register leaf to hang the spare flops on"
+}
+set cfg_x [expr {[tcl::mathop::+ {*}[lmap entry $cfg_registers {lindex $entry 1}]] / [llength $cfg_registers]}]
+set cfg_y [expr {[tcl::mathop::+ {*}[lmap entry $cfg_registers {lindex $entry 2}]] / [llength $cfg_registers]}]
+set spares_by_cfg_distance [lsort -real -index 1 [lmap iterm $::spare_clock_pins {
+  lassign [box_centre [[$iterm getInst] getBBox]] x y
+  list $iterm [expr {abs($x - $cfg_x) + abs($y - $cfg_y)}]
+}]]
+set cfg_spares [lmap entry [lrange $spares_by_cfg_distance 0 [expr {$::env(DTL_SPARE_CFG_FLOPS) - 1}]] {
+  lindex $entry 0
+}]
+foreach iterm $::spare_clock_pins {
+  set clock [expr {$iterm in $cfg_spares ? "cfg_clk" : "core_clk"}]
+  set registers [expr {$clock eq "cfg_clk" ? $cfg_registers : $core_registers}]
+  lassign [nearest_register $registers {*}[box_centre [[$iterm getInst] getBBox]]] register distance
+  $iterm connect [$register getNet]
+  puts [format "Spare flop %s on %s with %s, %.1f um away" [[$iterm getInst] getName] $clock \
+    [[$register getInst] getName] [expr {$distance / double($dbu)}]]
+}
+
 # SRAM hanging in cts_post.tcl has nothing to do at the top
 set ::sram_clock_pins {}
 source $::env(DTL_ROOT)/flow/scripts/cts_post.tcl
