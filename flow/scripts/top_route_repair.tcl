@@ -13,32 +13,29 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set input $::env(DTL_REPAIR_INPUT)
-set one_corner_session [expr {[llength $::env(CORNERS)] == 1}]
-if {$one_corner_session} {
-  # One corner: the committed constraints as sign-off reads them, after the
-  # extracted wires as sign-off reads them, so that each port budget counts
-  # from the register nearest this corner's mean arrival on those wires.
-  # Read before the wires, the budgets took their reference register from
-  # clock arrivals without wire delay: at FF it arrived 17.7 ps after
-  # sign-off's reference register, and the session read the axi inputs' hold
-  # 17.7 ps above sign-off's (run top-route-17). That, not the extraction,
-  # was the difference that the hold margin had to cover.
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/$input.odb
-  source $::env(LAYER_PARASITICS_FILE)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_route_$::env(CORNERS)_before.spef
-  read_spef $::env(RESULTS_DIR)/5_4_route_$::env(CORNERS)_before.spef
-  set ::clock_tree_built 1
-  source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc
-  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-  }
-} else {
-  load_design $input.odb 5_route.sdc
+set spef_before $::env(RESULTS_DIR)/5_4_route_[join $::env(CORNERS) _]_before.spef
+
+# Every session reads the committed constraints as sign-off reads them, after
+# the extracted wires, so that each port budget counts from the register
+# nearest each corner's mean arrival on those wires. Read before the wires,
+# the budgets took their reference register from clock arrivals without wire
+# delay: at FF it arrived 17.7 ps after sign-off's reference register, and a
+# session of one corner read the axi inputs' hold 17.7 ps above sign-off's
+# (run top-route-17). The session with both corners read the routing step's
+# constraints, with that step's reference pins, until release 2.0.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input.odb
+source $::env(LAYER_PARASITICS_FILE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_before
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $spef_before
 }
+set ::clock_tree_built 1
+source $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).func.sdc
+
 # Repair with the flow's cells only. Without this the sessions took the
 # kit's delay cells, which the flow leaves out, and one HB4xp67 on an axi
 # input cost 107 ps at SS.
@@ -100,10 +97,6 @@ proc repair_figures {stage apart} {
 }
 
 set stem [expr {$one_corner ? "5_4_route_$hold_scene" : "5_4_route"}]
-if {!$one_corner_session} {
-  define_process_corner -ext_model_index 0 X
-  extract_routed ${stem}_before
-}
 set before [repair_figures before $apart]
 
 # Keep the routed database as it is when nothing misses. Setup is repaired to
