@@ -39,32 +39,43 @@ clean:
 # lane with its patched RTL and bench (which the guard levels' runs read), the
 # hand-off views of both revisions, a release run of sign-off (signoff run
 # --release: every check, and nothing may be open) of each level of both
-# revisions and the project's own checks on the routed databases. The
-# partitions' runs go on beside the top's layout, and the tops' runs beside
-# the project's checks, so that every part runs within about two and a half
-# hours and 15 threads. The target fails at the end if any part failed.
+# revisions in both speed grades, and the project's own checks on the routed
+# databases. The base partitions' runs start with the top's layout, the guard
+# lane's once its ECO is done, and the tops' runs go on beside the project's
+# checks, so that the whole target keeps within 15 threads. It fails at the
+# end if any part failed.
+SIGNOFF_PARTITIONS := dtl_lane dtl_decode dtl_lane_1250 dtl_decode_1250
+SIGNOFF_GUARD := dtl_lane_guard dtl_lane_guard_1250
+SIGNOFF_TOPS := dtl_top dtl_top_guard dtl_top_1250 dtl_top_guard_1250
+
 signoff:
 	$(MAKE) -j 2 lane-final decode-final
 	$(MAKE) abstracts
 	@failed=""; mkdir -p build/signoff; \
-	$(MAKE) lane-guard abstracts-guard guard-sources || failed="$$failed lane-guard"; \
-	pids=""; for level in dtl_lane dtl_decode dtl_lane_guard; do \
-	  signoff run signoff/$$level.toml --release -j 3 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
+	pids=""; for level in $(SIGNOFF_PARTITIONS); do \
+	  signoff run signoff/$$level.toml --release -j 2 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
+	( $(MAKE) lane-guard abstracts-guard guard-sources > build/lane_guard.log 2>&1 || exit 1; \
+	  for level in $(SIGNOFF_GUARD); do \
+	    signoff run signoff/$$level.toml --release -j 2 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
+	  done; \
+	  wait_failed=0; for job in $$(jobs -p); do wait $$job || wait_failed=1; done; exit $$wait_failed ) & \
+	guard_pid=$$!; \
 	$(MAKE) top-place top-cts top-route top-final || failed="$$failed top"; \
 	for pid in $$pids; do wait $$pid || failed="$$failed partition-signoff"; done; \
-	tail -n 3 build/signoff_dtl_lane.log build/signoff_dtl_decode.log build/signoff_dtl_lane_guard.log; \
+	wait $$guard_pid || failed="$$failed lane-guard"; \
+	tail -n 3 build/lane_guard.log $(foreach level,$(SIGNOFF_PARTITIONS) $(SIGNOFF_GUARD),build/signoff_$(level).log); \
 	$(MAKE) handoff || failed="$$failed handoff"; \
-	pids=""; for level in dtl_top dtl_top_guard; do \
-	  signoff run signoff/$$level.toml --release -j 5 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
+	pids=""; for level in $(SIGNOFF_TOPS); do \
+	  signoff run signoff/$$level.toml --release -j 3 --out build/signoff/$$level > build/signoff_$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	$(MAKE) checks CHECK_STAGE=6_final || failed="$$failed checks"; \
 	$(MAKE) checks-guard CHECK_STAGE=6_final || failed="$$failed checks-guard"; \
 	$(MAKE) test-checks CHECK_STAGE=6_final || failed="$$failed test-checks"; \
 	for pid in $$pids; do wait $$pid || failed="$$failed top-signoff"; done; \
-	tail -n 3 build/signoff_dtl_top.log build/signoff_dtl_top_guard.log; \
+	tail -n 3 $(foreach level,$(SIGNOFF_TOPS),build/signoff_$(level).log); \
 	$(MAKE) power-summary || failed="$$failed power-summary"; \
 	if [ -n "$$failed" ]; then echo "FAIL: signoff:$$failed"; exit 1; fi; \
 	echo "PASS: signoff"

@@ -84,7 +84,7 @@ check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
 .PHONY: power-summary checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline \
-  check-flat-timing test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
+  check-flat-timing check-flat-timing-1250 test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
 
 # Run every part of a target, and fail at the end if any part failed
 check-four-state:
@@ -142,6 +142,11 @@ check-flat-timing:
 	@$(call check_run,flat timing across the hierarchy,2400,flat_timing/check.log, \
 	  $(flat_timing_env) FLAT_BUILD=$(CHECK_BUILD)/flat_timing/run scripts/flat_timing.sh)
 
+# The same layout at the 1,250 MHz grade's period
+check-flat-timing-1250:
+	@$(call check_run,flat timing across the hierarchy at 800 ps,2400,flat_timing_1250/check.log, \
+	  $(flat_timing_env) DTL_GRADE=1250 FLAT_BUILD=$(CHECK_BUILD)/flat_timing_1250/run scripts/flat_timing.sh)
+
 # Values of LANE_PIXELS for the top-level bench. The lane rejects 6 at
 # elaboration, since a group of six pixels would split a quad ("Perpignan-DTL
 # specification", Structure).
@@ -180,7 +185,7 @@ test-bench-lane-pixels-bad:
 
 checks:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline check-flat-timing; do \
+	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline check-flat-timing check-flat-timing-1250; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks:$$failed"; exit 1; fi; \
@@ -192,7 +197,7 @@ checks:
 # make lane-guard, which writes the patched RTL and the guard lane.
 checks-guard:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-flat-timing; do \
+	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-flat-timing check-flat-timing-1250; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target CHECK_REVISION=guard CHECK_LEVELS=dtl_lane \
 	    || failed="$$failed $$target"; \
 	done; \

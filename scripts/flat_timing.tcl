@@ -183,7 +183,7 @@ if {[string match *.shift.sdc $::env(FLAT_SDC)]} {
   puts "Shift mode: scan_enable left free, so the clock gates pass the clock"
 }
 set_propagated_clock [all_clocks]
-puts "Constraints [file normalize $::env(FLAT_SDC)]"
+puts "Constraints [file normalize $::env(FLAT_SDC)], core_clk period [sta::time_sta_ui [[sta::find_clock core_clk] period]] ps"
 
 # Find the worst setup and hold path
 close [open $::env(FLAT_REPORT) w]
