@@ -66,11 +66,13 @@ export DTL_SPARE_EDGE = 6.5
 export DTL_SPARE_LOGIC_RADIUS = 10
 export DTL_SPARE_HALO = 3.2
 export DTL_SPARE_CLOCK = core_clk
-# The top's spare flops come off the clock net before the tree and are hung
-# on the nearest register leaf after it, DTL_SPARE_CFG_FLOPS of them on
-# cfg_clk by the register block
+# The top's spare flops come off the clock net before the tree and get leaves
+# of their own after it, each a DTL_SPARE_CLOCK_BUFFER beside the leaf buffer
+# of the nearest register, DTL_SPARE_CFG_FLOPS of them on cfg_clk by the
+# register block
 export DTL_SPARE_FLOPS_AFTER_TREE = 1
 export DTL_SPARE_CFG_FLOPS = 2
+export DTL_SPARE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # Clock tree. The stock tree builder builds the tree of the top's own
 # registers, and the hook then balances its clock gates' branches under each

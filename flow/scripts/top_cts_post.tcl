@@ -656,13 +656,17 @@ foreach group $groups {
   delay_group {*}$group
 }
 
-# Hang each spare flop on the clock net of the nearest register of its clock,
-# a net that a tree buffer drives, so that the spares cost the registers'
-# tree nothing. On the clock net before the tree, the 14 spares joined the
-# free register tree and spread it over the core, and flat setup fell from
-# +37.4 to +17.2 ps (runs top-route-16 and make-signoff-8). The
-# DTL_SPARE_CFG_FLOPS spares nearest the cfg_clk registers go on
-# cfg_clk, so that a fix in the register block stays metal-only.
+# Give the spare flops leaves of their own. On the clock net before the tree,
+# the 14 spares joined the free register tree and spread it over the core,
+# and flat setup fell from +37.4 to +17.2 ps (runs top-route-16 and
+# make-signoff-8). Hung on the nearest free leaf instead, they loaded it with
+# wires of up to 75.6 um and broke flat hold on its registers (run
+# top-route-16). So each spare flop goes on a new buffer beside the leaf
+# buffer of the nearest register of its clock, driven from that leaf buffer's
+# input: the register leaves keep their loads, and the leaf's input net gets
+# one buffer pin. The DTL_SPARE_CFG_FLOPS spares nearest the cfg_clk
+# registers go on cfg_clk, so that a fix in the register block stays
+# metal-only.
 proc leaf_registers {clock} {
   set registers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -689,7 +693,7 @@ proc nearest_register {registers x y} {
       set best_distance $distance
     }
   }
-  list $best $best_distance
+  return $best
 }
 
 set ::port_net $port_net
@@ -707,13 +711,32 @@ set spares_by_cfg_distance [lsort -real -index 1 [lmap iterm $::spare_clock_pins
 set cfg_spares [lmap entry [lrange $spares_by_cfg_distance 0 [expr {$::env(DTL_SPARE_CFG_FLOPS) - 1}]] {
   lindex $entry 0
 }]
+
+# Group the spares by the leaf buffer of their nearest register
+set spare_leaves [dict create]
 foreach iterm $::spare_clock_pins {
   set clock [expr {$iterm in $cfg_spares ? "cfg_clk" : "core_clk"}]
   set registers [expr {$clock eq "cfg_clk" ? $cfg_registers : $core_registers}]
-  lassign [nearest_register $registers {*}[box_centre [[$iterm getInst] getBBox]]] register distance
-  $iterm connect [$register getNet]
-  puts [format "Spare flop %s on %s with %s, %.1f um away" [[$iterm getInst] getName] $clock \
-    [[$register getInst] getName] [expr {$distance / double($dbu)}]]
+  set register [nearest_register $registers {*}[box_centre [[$iterm getInst] getBBox]]]
+  set leaf_buffer [[[$register getNet] getFirstOutput] getInst]
+  dict lappend spare_leaves [$leaf_buffer getName] $iterm
+}
+
+# Add each group's buffer and hang its spares on it
+set spare_leaf_master [[ord::get_db] findMaster $::env(DTL_SPARE_CLOCK_BUFFER)]
+set spare_leaf_index 0
+dict for {leaf_name iterms} $spare_leaves {
+  set leaf_buffer [$block findInst $leaf_name]
+  set input [[clock_input $leaf_buffer] getNet]
+  set net [add_clock_net spare_clock_leaf_$spare_leaf_index]
+  add_buffer $spare_leaf_master spare_clock_leaf_buffer_$spare_leaf_index $input $net \
+    {*}[box_centre [$leaf_buffer getBBox]]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set spares [lmap iterm $iterms {[$iterm getInst] getName}]
+  puts "Spare clock leaf $spare_leaf_index beside $leaf_name: [join $spares {, }]"
+  incr spare_leaf_index
 }
 
 # SRAM hanging in cts_post.tcl has nothing to do at the top
