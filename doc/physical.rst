@@ -851,8 +851,9 @@ SRAM placement, power grid). ``flow/flow.mk`` adds the rest. It keeps the
 settings of each stage from the level's ``config.mk`` under
 ``build/flow/LEVEL/stamps``, and when a stage's settings, the shared SDC or the
 scan and clock tree scripts change, it removes that stage's first database, so
-that the next run restarts there. An edit to ``SDC_FILE`` restarts synthesis,
-because ABC reads the clock period from it. Note that any edit to the RTL of
+that the next run restarts there. An edit to ``SDC_FILE`` rereads the
+constraints from the netlist on, and a new ``DTL_GRADE`` or
+``ABC_CLOCK_PERIOD_IN_PS`` restarts synthesis. Note that any edit to the RTL of
 a level restarts it at synthesis, and a run from synthesis to the GDS takes
 about 45 minutes for each level.
 
@@ -1043,7 +1044,7 @@ base layer, fill included.
 Cluster contents
 ~~~~~~~~~~~~~~~~
 
-Spares stand in clusters of 20 cells and 4 tie cells. Every cluster holds the
+Spares stand in clusters of 24 cells and 4 tie cells. Every cluster holds the
 same mix, so that a point near one cluster has every kind at hand:
 
 .. list-table::
@@ -1073,6 +1074,12 @@ same mix, so that a point near one cluster has every kind at hand:
    * - ``XOR2x1_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_L``
      - 1 each
      - 0
+   * - ``AO22x1_ASAP7_75t_L``, ``NAND3x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 0
+   * - ``TIEHIx1_ASAP7_75t_L``, output open
+     - 1
+     - 0
    * - ``SDFHx1_ASAP7_75t_L``
      - 2
      - 2
@@ -1082,7 +1089,9 @@ same mix, so that a point near one cluster has every kind at hand:
 
 The gates are the kinds that synthesis gave the guard's 22 cells (run
 make-signoff-5) together with the common complements (OAI21, XOR2, a buffer)
-that a small control fix maps to. Drives are the smallest outside the
+that a small control fix maps to, and since release 2.0 an AO22, a NAND3, an
+XNOR2 and a tie-high cell, whose output a patch takes where it needs a
+constant 1 (the ties hold every spare input low). Drives are the smallest outside the
 don't-use list. Every spare is LVT, so that a fix on a path with a few tens of
 ps of margin can still meet 889 ps at SS without a Vt change, which would
 change the implant masks. No spare is SLVT, so the SLVT share does not move.
@@ -1603,7 +1612,10 @@ well: in run make-signoff-7 the decode partition's ``fill_plane_valid`` read
 and flat timing found a hold miss of -9.9 ps at FF that the top's repair and
 sign-off had passed (finding D3). The fast and typical sessions therefore
 measure, at every output, the earliest and the latest arrival with the same
-constraints, and shift the output's delay table by the difference. Both
+constraints but without derates, and shift the output's delay table by the
+difference. ``write_timing_model`` writes nominal arcs, which the top derates
+like its own cells, so a shift measured with the derates on counted them
+twice. Both
 paths end in the port's one driver, so the shift holds along the table's
 load axis. The shifts go to ``build/flow/abstracts/PARTITION_CORNER.early``,
 largest first; an output with a clocked arc and no measured pair stops the
@@ -1874,10 +1886,166 @@ These limits remain:
   output's earliest arrival and the slow view its latest (Partition views),
   so hold at SS and setup at TT and FF on partition outputs read too well
   at the top, and only flat timing at SS judges that hold.
-* The top's spare flops (14 in run make-signoff-7) are sinks of the tree builder and spread the
-  top's free register tree over the core, which cost flat setup about 25 ps
-  (run make-signoff-6, traced in run top-route-16); hanging them on the
-  existing leaves instead lengthened those leaves and broke flat hold.
-* The top has no spare flop on cfg_clk, and a fix whose cones need a kind
-  outside the spare mix must be written in the spare kinds by hand.
+* A fix whose cones need a kind outside the spare mix must be written in
+  the spare kinds by hand.
 * Sign-off's drc runs the deck on a sample of 185 of the top's 925 windows.
+
+Speed grades
+------------
+
+Every level is built once and closed at the 1,250 MHz grade's 800 ps, so
+that the layout serves both grades, and each is signed off under both
+grades' limits ("Perpignan-DTL specification", Speed grades). Each level's
+``config.mk`` sets ``DTL_GRADE = 1250``, which the functional SDC turns into
+the period and the partition link budgets, and gives ABC the period itself
+(``ABC_CLOCK_PERIOD_IN_PS = 800``), since ORFS cannot read it from an SDC that
+computes it. Sign-off's ``_1250`` configurations set the same variable in
+their functional mode (``vars``). Only the functional mode changes; the shift
+mode runs at 10 ns in both grades.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+A partition pin that the top wires straight to a top port keeps its budget in
+picoseconds, since the specification's port delays do not change. A
+partition link keeps the top's share of the period, so the top's part of a
+hop shrinks with the clock and the partition's part is as tight as at 889 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 889 ps grade (ps)
+     - 800 ps grade (ps)
+     - Partition keeps at 800 ps (ps)
+   * - ``ds_*`` (lane)
+     - 380 / 380
+     - 380 / 380
+     - 390 / 390
+   * - ``axi_*`` (decode)
+     - 540 / 540
+     - 540 / 540
+     - 230 / 230
+   * - links (``fill_*``, ``done_*``, ``cmd_*``, ``rst``, ``lane_id``)
+     - 450 / 600
+     - 405 / 540
+     - 365 / 230
+   * - ``scan_*`` (func)
+     - 380 / 380
+     - 380 / 380
+     - 390 / 390
+
+The pairs are input / output budgets, and the partition keeps the period less
+the budget and the 30 ps of setup uncertainty. The 800 ps budgets are tighter
+for the partition than the 889 ps ones on every pin, so a partition closed at
+800 ps also meets its 889 ps budgets. The top's part of a link falls by 45 ps
+for an input and 60 ps for an output. Flat timing of release 1.2 at 800 ps
+left the fill links 195 ps, the lane reports 242 ps and the command link
+257 ps (run grade-timing-1), so the split stands.
+
+What 800 ps changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layout timed at 800 ps missed only on paths that start or end
+at a port with a fixed budget, or at a clock gate's enable (run
+grade-timing-1). No register-to-register path, SRAM pin, link or ``cfg_clk``
+path missed. Each class below has its cause and the fix at that cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (worst at 800 ps)
+     - Cause
+     - Fix
+     - Cost
+   * - ``ts_cmd_valid`` to the scoreboard counts and queue (top -46.3 ps,
+       flat -71.8 ps)
+     - nine cells after a 400 ps budget: the accept was decoded, added to
+       each slot's count and compared before the count's register
+     - RTL: the accept selects between counts formed from registers, and a
+       queue entry's write enable is ``ts_cmd_valid`` gated by a one-hot
+       select kept in registers
+     - about 30 cells at the top, no change at the port
+   * - ``axi_arready`` to the 38 address and length registers (decode
+       -56.3 ps)
+     - fanout of 38 through two buffers, capturing registers 41 ps early
+       in the partition's tree
+     - closure at 800 ps: the repair sizes the enable's buffers and cells for
+       the period
+     - sizing and Vt on one net's tree
+   * - ``axi_arvalid``, ``axi_rready`` outputs (decode -19.1 ps)
+     - a register ANDed with the synchronized reset, then the port buffer,
+       at a fixed 540 ps budget
+     - closure at 800 ps
+     - sizing
+   * - the lane's interpolator clock gate enables (-16.4 ps, guard -51.9 ps)
+     - clock gates near the root of the lane's tree, 130 ps before the
+       registers, with an enable through three fanout buffers at 155 ps of
+       slew
+     - closure at 800 ps, which sizes the enable for the gate's earlier edge
+     - sizing
+   * - the guard's ``ds_req_valid`` to ``ready_q`` (guard -46.1 ps)
+     - the ECO took the input from a copy behind seven hold buffers
+       (about 170 ps at SS)
+     - the ECO never takes a copy behind a hold buffer
+     - none
+
+No register slice was added at any port, since every class above closes
+inside the cycle that the protocol gives it. So no port's timing changes
+within its protocol: every ready rises and falls in the same cycle as in
+release 1.2, the queue keeps four entries, and the depth read still returns
+in four cycles.
+
+Clock tree and views
+~~~~~~~~~~~~~~~~~~~~
+
+Two faults of release 1.2 at the top were fixed at their cause for this
+grade, since each cost setup at 800 ps.
+
+* The top's spare flops no longer hang on the clock net when the tree is
+  built, where they spread the free register tree over the core and cost
+  flat setup 20.2 ps (runs top-route-16 and make-signoff-8). The tree is
+  built without them, and each group of spare flops then gets a buffer of its
+  own (``DTL_SPARE_CLOCK_BUFFER``) beside the leaf buffer of its nearest
+  register, driven from that leaf buffer's input. Hung on functional leaves
+  instead, they had loaded those leaves with up to 75.6 um of wire and broken
+  flat hold (run top-route-16). The two spare flops nearest the register
+  block go on ``cfg_clk``.
+* The fast and typical partition views are shifted to each output's earliest
+  arrival (Partition views). The shift was measured with the derates on, so
+  it counted the 10% between the early and the late derate, which the top
+  then applied once more: on the decode partition's ``fill_data[5]`` at FF
+  the shift was -24.9 ps, and -9.6 ps without derates. Those fill buses
+  carried 596 of the top's 1,061 hold buffers (run make-signoff-8), and flat
+  timing read their hold at +39.6 ps at FF. The shifts are now measured
+  without derates.
+
+Hold and power
+~~~~~~~~~~~~~~
+
+Setup repair at 800 ps upsizes and swaps to faster Vt, which shortens the
+early paths as well. Every repair step of the flow repairs hold after setup,
+at the fast corner, to the same margins as before (15 ps, and 20 ps more at
+the partition pins), and sign-off and flat timing judge hold at FF on the
+final layout. Hold does not depend on the period, so one hold result serves
+both grades.
+
+The power goals of the 1,125 MHz grade (41.0, 21.5 and 188.0 mW on the
+workload at 889 ps) hold on the layout closed at 800 ps, and the 1,250 MHz
+goals keep the same energy a cycle (45.5, 23.8 and 208.8 mW). Release 1.2
+used 38.89, 20.73 and 178.54 mW, so the closure at 800 ps has about 2.1,
+0.8 and 9.5 mW at 889 ps for faster cells and leakage. The decode partition
+has the least; its SLVT share was 3.1%.
+
+Metal-only ECO at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guard's new logic sits in spare cells, whose places are fixed before the
+ECO, so its paths are only as fast as the distance from the spares to the
+logic that they join. The ready path from ``ds_req_valid`` passes the guard's
+gates in the clusters by the depth/stencil port (clusters 12 and 13 of the
+lane's 15) and ends at ``u_ds_port.ready_q``, and the lost-cycle counters
+are spare flops of the same clusters. Spares are LVT cells of drive 1 or 2.
+The spare mix now also holds AO22, NAND3, XNOR2 and a tie-high cell, so that
+a patch that maps to those functions, or needs a constant 1, stays
+metal-only.

@@ -7,7 +7,8 @@ render pass it reads compressed depth tiles over an AXI4 read port, expands each
 The depth/stencil unit reads and writes the same memory through one port per
 lane, and its requests win bank conflicts. The design runs on one clock,
 ``core_clk``, at 1.125 GHz (889 ps), with a configuration port on the divided
-``cfg_clk``. It is built in ASAP7 and signed off at three levels.
+``cfg_clk``. It is built in ASAP7 and signed off at three levels. The same
+silicon is sold in a second speed grade at 1.25 GHz (see Speed grades).
 
 This document is the specification that you verify against. The ports,
 registers and every case where two requests meet on one resource are given in
@@ -505,12 +506,12 @@ Clocks
      - Insertion limit
    * - ``core_clk``
      - port
-     - 889 ps
+     - 889 ps (800 ps in the 1,250 MHz grade)
      - 10 ns
      - 600 ps
    * - ``cfg_clk``
      - clock gate in ``dtl_top``
-     - 1778 ps
+     - 1778 ps (1600 ps)
      - 10 ns
      - 700 ps
 
@@ -640,6 +641,51 @@ has two chains and the top has two, so the top has ``scan_in[11:0]`` and
 partition's, and lane ``L`` has chains ``2L+4`` and ``2L+5``. The reset
 synchronizers are not on any chain. In the RTL the scan outputs are driven
 low, and the chains are stitched after placement.
+
+Speed grades
+------------
+
+Two speed grades come from one layout, sorted by tested speed. Every level is
+built once, closed at the faster grade's period, and signed off under the
+limits of each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk`` at SS
+     - ``cfg_clk``
+     - Sign-off configurations
+   * - 1,125 MHz
+     - 889 ps
+     - 1,778 ps
+     - ``dtl_lane``, ``dtl_decode``, ``dtl_lane_guard``, ``dtl_top``, ``dtl_top_guard``
+   * - 1,250 MHz
+     - 800 ps
+     - 1,600 ps
+     - ``dtl_lane_1250``, ``dtl_decode_1250``, ``dtl_lane_guard_1250``, ``dtl_top_1250``, ``dtl_top_guard_1250``
+
+Both grades behave alike at every port, cycle for cycle: the depth read
+returns in four cycles, a plane-mask tile fills in 32 cycles at eight pixels,
+and every handshake of "Perpignan-DTL interface" is unchanged. The port
+delays stay at the specification's values in picoseconds in the faster grade,
+since the neighbours' paths to the ports do not shrink with the clock. So at
+800 ps a tile scheduler input leaves the design 400 ps and a depth/stencil
+input 480 ps, against 489 and 569 ps at 889 ps. Uncertainty, derates,
+insertion delay, skew, SLVT share, outline, utilization and layers are those
+of the slower grade. The macros' power for the drop analysis scales with the
+clock, and each power goal keeps the slower grade's energy a cycle.
+
+The constraints take the grade from ``DTL_GRADE`` (1125, the default, or
+1250). The faster grade shortens only the period and the top's share of the
+partition links (see "Perpignan-DTL physical plan", Speed grades).
+
+Inside the design one change was made for the faster grade, where the tile
+scheduler's port leaves the least time. The accept of a tile command only
+selects between each slot's command count with and without it, both formed
+from registers, and a queue entry's write enable is ``ts_cmd_valid`` gated
+by a one-hot entry select kept in registers. Neither changes what the port
+sees.
 
 Throughput
 ----------
