@@ -13,7 +13,12 @@ Clocks
 ------
 
 The block has one clock input, ``core_clk``, with a period of 889 ps in the
-functional mode. Its own tree takes the clock from the port to every
+functional mode, or 800 ps for parts of the 1,250 MHz speed grade. Both
+grades are the same silicon and the same views, and the ports behave alike,
+cycle for cycle. The grades differ only in the period and in the constraints
+that you time the block with (see Hand-off views). The port budgets stay the
+same in picoseconds in both grades, so at 800 ps your side keeps 89 ps less
+of each cycle on every path to and from the block. Its own tree takes the clock from the port to every
 register, with a mean insertion delay of about 455 ps at the slow corner
 against a limit of 600 ps ("Perpignan-DTL specification", Clocks). Port
 budgets count from that mean arrival, so you clock the registers that face
@@ -22,7 +27,7 @@ taken from the budgets.
 
 The AXI4-Lite slave runs on ``cfg_clk``, which the block makes from
 ``core_clk`` with a clock gate. It rises at every second rising edge of
-``core_clk``, so its period is 1778 ps. ``cfg_clk`` does not leave the block.
+``core_clk``, so its period is 1778 ps (1600 ps in the faster grade). ``cfg_clk`` does not leave the block.
 Instead, the output ``cfg_phase`` is high in the ``core_clk`` cycle that ends
 with a ``cfg_clk`` edge. You run the AXI4-Lite master on ``core_clk`` and let
 it sample and drive the ``cfg_`` ports only at the end of a cycle in which
@@ -260,8 +265,9 @@ one, and its folder also holds the ECO's scripts and patches (``eco/``).
        instantiates the partitions
    * - ``LEVEL.spef``
      - extracted wires of the routed level
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the two sign-off modes
+   * - ``LEVEL_func.sdc``, ``LEVEL_func_1250.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the sign-off modes: functional at 889 ps, functional
+       at 800 ps for the 1,250 MHz grade, and scan shift
    * - ``constraints/``
      - the source constraints, for reference
 

@@ -6,7 +6,8 @@ partitions. Every port is synchronous to the rising edge of ``core_clk``
 except the ``cfg_`` port, which is synchronous to the rising edges of
 ``cfg_clk`` (the ``core_clk`` edges at the end of a cycle in which
 ``cfg_phase`` is high). Vectors are little-endian. Every ready and valid
-output is 0 while the logic behind it is in reset.
+output is 0 while the logic behind it is in reset. Both speed grades behave
+alike at every port, cycle for cycle; only the clock period differs.
 
 Top ports
 ---------
@@ -24,7 +25,7 @@ Clocks, resets and scan
    * - ``core_clk``
      - in
      - 1
-     - core clock, 889 ps
+     - core clock, 889 ps, or 800 ps in the 1,250 MHz grade
    * - ``core_rst_n``
      - in
      - 1

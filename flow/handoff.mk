@@ -8,7 +8,11 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_REVISIONS ?= base guard
 HANDOFF_JOBS := 3
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+# A mode's name may end in a speed grade, whose constraints are the mode's
+# with DTL_GRADE set: func_1250 is the functional mode at 800 ps
+HANDOFF_MODES := func func_1250 shift
+handoff_mode_source = $(firstword $(subst _, ,$(1)))
+handoff_mode_grade = $(word 2,$(subst _, ,$(1)))
 HANDOFF_LEVELS := dtl_lane dtl_decode dtl_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dtl_top/base
 
@@ -90,7 +94,8 @@ HANDOFF_SDC_SCRIPT = $(TOP_ROOT)/flow/scripts/handoff_sdc.tcl
 # RESULTS,STEP,SDC,STEM,MODE). It runs outside ORFS, so that none of the flow's own
 # switches (SCAN_ENABLE_FREE, DTL_PORT_HOLD_MARGIN) reach the constraints,
 # as in sign-off.
-handoff_sdc_session = env -u SCAN_ENABLE_FREE -u DTL_PORT_HOLD_MARGIN -u DTL_CONSTRAINTS \
+handoff_sdc_session = env -u SCAN_ENABLE_FREE -u DTL_PORT_HOLD_MARGIN -u DTL_CONSTRAINTS -u DTL_GRADE \
+  $(if $(call handoff_mode_grade,$(7)),DTL_GRADE=$(call handoff_mode_grade,$(7))) \
   $(call handoff_libraries,$(2),$(1)) HANDOFF_DESIGN=$(2) HANDOFF_REVISION=$(1) HANDOFF_MODE=$(7) \
   HANDOFF_ODB=$(3)/6_final.odb HANDOFF_SPEF=$(3)/6_final.spef HANDOFF_STEP=$(4) HANDOFF_SDC_IN=$(5) \
   HANDOFF_SDC_OUT=$(6).sdc HANDOFF_RESOLVED=$(6).resolved HANDOFF_TIMING=$(6).timing \
@@ -116,7 +121,7 @@ endef
 define handoff_write_sdc
 @echo "== $(2) $*: constraints of the $(1) revision"
 @mkdir -p $(@D) $(HANDOFF_WORK)/$(1)/$(2)
-@$(call handoff_sdc_session,$(1),$(2),$(3),write,$(HANDOFF_CONSTRAINTS)/$(2).$*.sdc,$(HANDOFF_WORK)/$(1)/$(2)/sdc_$*,$*)
+@$(call handoff_sdc_session,$(1),$(2),$(3),write,$(HANDOFF_CONSTRAINTS)/$(2).$(call handoff_mode_source,$*).sdc,$(HANDOFF_WORK)/$(1)/$(2)/sdc_$*,$*)
 @grep -E '^(Writing|Budgets|Wrote)' $(HANDOFF_WORK)/$(1)/$(2)/sdc_$*.log
 @$(call handoff_check_sdc,$(HANDOFF_WORK)/$(1)/$(2)/sdc_$*.sdc)
 $(call handoff_read_back,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1)/$(2)/sdc_$*.sdc,$(HANDOFF_WORK)/$(1)/$(2)/sdc_$*,$*,$(HANDOFF_WORK)/$(1)/$(2)/sdc_$*.read)
@@ -264,7 +269,7 @@ handoff-inputs-guard:
 
 # Check the written constraints of a revision once more, then list its files
 define handoff_finish
-@$(call handoff_check_sdc,$(filter %_func.sdc %_shift.sdc,$(handoff_files.$(1))))
+@$(call handoff_check_sdc,$(filter %_func.sdc %_func_1250.sdc %_shift.sdc,$(handoff_files.$(1))))
 @echo "== manifest of the $(1) revision"
 @cd $(HANDOFF)/$(1) && { \
   echo "Perpignan-DTL hand-off, $(1) revision, commit $$(git -C $(TOP_ROOT) describe --always --dirty)"; \
