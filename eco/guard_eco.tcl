@@ -15,6 +15,13 @@ puts "== ECO on $base_dir/6_final.odb"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base_dir/6_final.odb
 read_sdc $base_dir/6_final.sdc
+
+# The base flow's extra setup margin on the clock gate enables is this ECO's
+# to spend, so the ECO times those checks as sign-off does
+if {[info exists ::env(DTL_GATE_ENABLE_MARGIN)]} {
+  unset_clock_uncertainty -setup [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == CLK"]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $corners {
   read_spef -corner $corner $base_dir/6_final.spef
@@ -679,14 +686,17 @@ proc source_point {net} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Take each signal from outside the cones at the nearest buffered copy of it.
-# The flow buffered long and busy nets, and a new load on the driver's own net
-# would hang a long wire there. A copy behind a hold buffer is never taken,
-# since that delay serves one endpoint's hold: ds_req_valid reached the
-# guard's ready logic through seven of them, 46 ps short at 800 ps.
+# Take each signal from outside the cones at the copy that times best. The
+# flow buffered long and busy nets, and a new load on the driver's own net
+# would hang a long wire there, but a copy behind hold buffers is late: the
+# nearest copy of ds_req_valid for the guard's ready logic lay behind seven
+# of them, 46 ps short at 800 ps (run grade-timing-1). Each copy is tried on
+# the placement's wire estimate, and the one with the most setup slack
+# through the new pin is taken among those whose hold slack at FF keeps
+# DTL_ECO_TAP_HOLD ps; where none does, the one with the most hold slack.
+set tap_hold $::env(DTL_ECO_TAP_HOLD)
 set tapped 0
 foreach inst $new_cells {
-  lassign [dict get $targets $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL"
@@ -697,29 +707,41 @@ foreach inst $new_cells {
     for {set index 0} {$index < [llength $copies]} {incr index} {
       foreach load [[lindex $copies $index] getITerms] {
         set buffer [$load getInst]
-        if {[$load isInputSignal] && [cell_kind [$buffer getMaster]] eq "buffer" && $buffer ni $new_cells
-            && ![string match hold* [$buffer getName]]} {
+        if {[$load isInputSignal] && [cell_kind [$buffer getMaster]] eq "buffer" && $buffer ni $new_cells} {
           lappend copies [[$buffer getFirstOutput] getNet]
         }
       }
     }
-    set best $net
+    if {[llength $copies] == 1} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set best ""
     foreach copy $copies {
-      lassign [source_point $copy] copy_x copy_y
-      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
-      if {$copy eq $net || $distance < $best_distance} {
+      $iterm disconnect
+      $iterm connect $copy
+      estimate_parasitics -placement
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      set kept [expr {$hold >= $tap_hold}]
+      if {$best eq "" || $kept > $best_kept
+          || ($kept == $best_kept && ($kept ? $setup > $best_setup : $hold > $best_hold))} {
         set best $copy
-        set best_distance $distance
+        set best_kept $kept
+        set best_setup $setup
+        set best_hold $hold
       }
     }
+    $iterm disconnect
+    $iterm connect $best
     if {$best ne $net} {
-      $iterm disconnect
-      $iterm connect $best
       incr tapped
     }
+    puts [format "Tap of %s/%s: %s of %d copies, setup %.1f ps, hold %.1f ps" [$inst getName] \
+      [[$iterm getMTerm] getName] [$best getName] [llength $copies] $best_setup $best_hold]
   }
 }
-puts "Took $tapped inputs of new cells from buffered copies nearer to them"
+puts "Took $tapped inputs of new cells from buffered copies"
 
 # First scan input that a flop's output reaches through buffers
 proc scan_successor {flop} {

@@ -23,6 +23,16 @@ if {[info exists ::env(DTL_CONSTRAINTS)]} {
 source $constraints/dtl_partition.sdc
 sram_derate fakeregfile_128x64
 
+# The flow keeps DTL_GATE_ENABLE_MARGIN ps more setup on the clock gate
+# enables, for the guard ECO to spend: its spare gates load the arbitration's
+# registers, which cost the interpolator gates' enables 35 ps at 800 ps (run
+# grade-timing-1), and a metal-only ECO cannot size. Sign-off reads no margin.
+if {[info exists ::env(DTL_GATE_ENABLE_MARGIN)]} {
+  set gate_clocks [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == CLK"]
+  set_clock_uncertainty -setup [expr {30 + $::env(DTL_GATE_ENABLE_MARGIN)}] $gate_clocks
+}
+
 # Depth/stencil port, wired straight to the top's pins
 port_budget {ds_*} 380 380
 

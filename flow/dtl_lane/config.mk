@@ -15,6 +15,8 @@ export SDC_FILE = $(DTL_ROOT)/flow/constraints/dtl_lane.func.sdc
 # grades. ORFS cannot read the period from an SDC that computes it.
 export DTL_GRADE = 1250
 export ABC_CLOCK_PERIOD_IN_PS = 800
+# Setup margin in ps on the clock gate enables, which the guard ECO spends
+export DTL_GATE_ENABLE_MARGIN = 40
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNER = WC
