@@ -443,6 +443,162 @@ change.
      - ``make check-utilization`` and every release run (run
        make-signoff-6)
 
+Fifth review: the 1,250 MHz grade
+---------------------------------
+
+A fifth reader, with the requirements, the specification, the interface and
+the physical plan only, worked through the plan for closing the one layout at
+800 ps: register slices on the valid/ready ports under back-pressure and
+around a reset of each domain, the four-cycle depth read with bank conflicts
+and the guard's ready drop, the divider and the AXI4-Lite phase at
+1,600 ps, hold at FF after upsizing and with the top's changed tree, the
+1,125 MHz power goals on the re-closed layout, the guard ECO's spare cells
+at 800 ps, and the budgets, drop shares and view shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ECO was to take every signal ahead of the hold buffers. Each
+       ``ds_req_*`` input carries about seven (about 70 ps at FF), so the
+       guard's ready logic, a few spare gates from the pin, would then miss
+       hold at FF on ``u_ds_port.ready_q``, and a metal-only ECO cannot add
+       delay beyond a few free spare buffers.
+     - high
+     - The ECO tries each buffered copy of a signal on the placement's wire
+       estimate and takes the one with the most setup slack through the new
+       pin among those that keep 10 ps of hold at FF, or else the one with
+       the most hold slack.
+     - the ECO's log (one line a tap, with its setup and hold), and
+       ``dtl_lane_guard`` and ``dtl_lane_guard_1250`` hold at FF, flat timing
+       of the guard revision at FF
+   * - G2
+     - The guard ECO loads the arbitration's registers, which cost the
+       interpolator clock gates' enables 35.5 ps at 800 ps (run
+       grade-timing-1: -16.4 ps in the base, -51.9 ps in the guard
+       revision). Closed at 0 ps in the base lane, the guard revision would
+       miss by that much, and the ECO cannot size.
+     - high
+     - The base lane's flow keeps 40 ps more setup on every clock gate
+       enable (``DTL_GATE_ENABLE_MARGIN``, an uncertainty on the gates'
+       clock pins that only the flow reads). The ECO and sign-off time the
+       gates without it.
+     - setup of ``dtl_lane_guard_1250`` at SS
+   * - G3
+     - ``axi_arready`` loads 38 registers that arrive 41 ps before the
+       budget's reference register at SS. Faster cells on that path shorten
+       it at FF too, where its hold is thin.
+     - medium
+     - Closure at 800 ps repairs setup and then hold on the same path at
+       both corners; where the two cannot both be met, the capture registers'
+       clock is the next fix. The plan names the path's figures at each
+       corner from the routed decode partition.
+     - setup at SS and hold at FF of ``dtl_decode_1250`` and ``dtl_top_1250``
+       on ``axi_arready``, and the clocks check of port registers
+   * - G4
+     - The plan gave the top 9.5 mW of power headroom at 889 ps, but that is
+       the partitions' headroom; the top's own logic has 2.5 mW under the
+       188.0 mW goal, of which release 1.2 used 2.25 mW.
+     - medium
+     - The plan states the top's own share and checks it from each run's
+       figures.
+     - sign-off's power goals of ``dtl_top`` and ``dtl_top_1250``
+   * - G5
+     - The two new ``cfg_clk`` spare flops at the top cannot be taken by the
+       ECO script, whose clock check accepts only buffers from the flop's
+       root, and the plan still said that the top had none.
+     - low
+     - The plan says that an ECO of the top's register block must accept
+       the divider's gate in that check, which the lane's script does not.
+     - the plan's spare cell section
+   * - G6
+     - The lane's bank table gave origins from before the core lost
+       14 rows, so ``g_bank[0]`` would reach 143.3 um in a core that ends
+       at 139.6 um.
+     - low
+     - The table gives the banks' lower-left corners as placed
+       (105.984 and 72.384 um).
+     - the placed lane's macros, read from its database
+
+The reader found no fault in the link budgets at 800 ps (every partition pin
+is tighter than at 889 ps, so the 800 ps sign-off covers the 889 ps one), in
+the four-cycle read and the guard's single ready drop in five cycles, which
+no register slice may change, in ``cfg_clk`` at 1,600 ps (the ``cfg_``
+inputs keep 770 ps and ``cfg_phase`` 370 ps), in the tile scheduler change
+(only ``ts_cmd_valid`` and one gate stay after the 400 ps budget), in the
+view shift, or in the drop shares. It asked whether the new entry select and
+``ts_cmd_ready`` agree in the first cycle after reset, which the plan did not
+say: both are ``room`` and the inverted reset, and the write pointer resets
+to 0, so such a command is written to entry 0. The bench's reset tests with
+a command in that cycle cover it. No register slice was added: the ``ds_`` port cannot take
+one without breaking the four-cycle read, and the other ports close within
+their cycle.
+
+Findings on release 1.2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The routed top held 1,061 hold buffers, 596 on the decode
+       partition's ``fill_data`` and ``fill_plane_data`` buses, where flat
+       timing read +39.6 ps of hold at FF (run make-signoff-8 timed at
+       800 ps, run grade-timing-1). The views' earliest-arrival shift was
+       measured with the derates on, so it counted the 10% between the early
+       and the late derate, which the top then applied again: -24.9 ps on
+       ``fill_data[5]`` at FF, -9.6 ps without derates.
+     - medium
+     - The shifts are measured without derates.
+     - the top's hold buffer count and flat hold at FF, before and after
+       (run record of release 2.0)
+   * - F2
+     - The top's 14 spare flops joined its free register tree and spread it
+       over the core: flat setup fell from +37.4 to +17.2 ps (runs
+       top-route-16 and make-signoff-8).
+     - medium
+     - The spare flops come off the clock net before the tree and get
+       leaves of their own after it, beside the leaf buffer of their
+       nearest register.
+     - flat setup at SS and flat hold at FF, and the spare check of the top
+   * - F3
+     - The spare mix lacked AO22, NAND3, XNOR2 and a tie-high cell, and the
+       top had no ``cfg_clk`` spare flop for its register block.
+     - low
+     - Every cluster holds one of each of the four, and the two top spare
+       flops nearest the register block are on ``cfg_clk``.
+     - the spare check (``make checks``), which compares every cluster with
+       the mix
+   * - F4
+     - The routed top's repair session with both corners read the routing
+       step's SDC, whose port budgets count from reference pins chosen
+       there, while the one-corner sessions and sign-off read the
+       committed SDC after the extracted wires (run top-route-17).
+     - low
+     - Every session reads the committed constraints after the extracted
+       wires.
+     - the repair log of the release run
+   * - F5
+     - ``make signoff`` took 4 h 1 min, and the grade adds five release
+       runs.
+     - low
+     - The base partitions' runs start with the top's layout and the guard
+       lane's after its ECO, without holding the top's layout back, and the
+       four top runs go on beside the project's checks.
+     - the release run's duration
+
 Findings on release 1.0
 -----------------------
 

@@ -132,19 +132,19 @@ planes at y = 26 um.
 
    * - Bank (by instance name)
      - Orientation
-     - Origin (um)
+     - Lower-left corner (um)
    * - ``g_bank[0]``
      - MY
-     - 1.08, 109.728
+     - 1.08, 105.984
    * - ``g_bank[1]``
      - MY
-     - 1.08, 76.128
+     - 1.08, 72.384
    * - ``g_bank[2]``
      - R0
-     - 71.452, 109.728
+     - 71.452, 105.984
    * - ``g_bank[3]``
      - R0
-     - 71.452, 76.128
+     - 71.452, 72.384
 
 SRAM origins are multiples of the M4 track pitch (0.048 um), so that each SRAM
 pin lies on an M4 track. Rows are removed within 2 um of every SRAM, which
@@ -2010,7 +2010,11 @@ grade, since each cost setup at 800 ps.
   register, driven from that leaf buffer's input. Hung on functional leaves
   instead, they had loaded those leaves with up to 75.6 um of wire and broken
   flat hold (run top-route-16). The two spare flops nearest the register
-  block go on ``cfg_clk``.
+  block go on ``cfg_clk``. The buffers are ``BUFx4f_ASAP7_75t_SL``, added
+  after the delay stages have brought every group to its target, so that the
+  groups' arrivals are solved without them, and before the repair after the
+  tree. One buffer pin on a leaf's input net moves that leaf's arrival by
+  well under a picosecond.
 * The fast and typical partition views are shifted to each output's earliest
   arrival (Partition views). The shift was measured with the derates on, so
   it counted the 10% between the early and the late derate, which the top
