@@ -14,7 +14,7 @@ proc fail {message} {
 
 # Read the sign-off constraints of CHECK_MODE with the scan enable held. Any
 # warning here, such as a pattern that matches nothing, fails the gate.
-unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(DTL_PORT_HOLD_MARGIN)
+unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(DTL_PORT_HOLD_MARGIN) ::env(DTL_GATE_ENABLE_MARGIN)
 set sdc [file join $::env(DTL_CONSTRAINTS) $::env(DESIGN_NAME).$::env(CHECK_MODE).sdc]
 puts "Reading $sdc"
 utl::redirectStringBegin

@@ -18,7 +18,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Read the mode's sign-off constraints, with the scan enable held, after the tree
-unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(DTL_PORT_HOLD_MARGIN)
+unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(DTL_PORT_HOLD_MARGIN) ::env(DTL_GATE_ENABLE_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(DTL_CONSTRAINTS)/$::env(DESIGN_NAME).$mode.sdc
 
