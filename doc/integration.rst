@@ -112,6 +112,13 @@ scan ("Perpignan-DTL physical plan", Pins). The block routes its signals on
 M1 to M7 and its supplies on M8 and M9, and its LEF view obstructs every one
 of those layers over the whole outline, so you route nothing across it.
 
+In the 1,250 MHz release (2.0), ``axi_arvalid`` is low for at least one
+cycle after every address handshake, so the block issues a read address at
+most every second cycle. This keeps ``axi_arready`` to one register inside
+the block at 800 ps. The reads run ahead of the data, so the read port's rate
+is unchanged, and a fabric that takes one address a cycle sees only the
+gaps. Every other port behaves as in release 1.2.
+
 A port budget is the time that the block leaves outside its pin, counted from
 the mean clock arrival at its registers. For an input it is the latest
 arrival after the clock edge, and for an output the time that your logic and

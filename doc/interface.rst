@@ -143,7 +143,9 @@ AXI4 read master
 
 The fabric must take ARSIZE as 4 (16 bytes), ARBURST as INCR and one ARID for
 all reads. These are not ports. ``axi_araddr`` and ``axi_arlen`` hold while
-``axi_arvalid`` is high and ``axi_arready`` is low.
+``axi_arvalid`` is high and ``axi_arready`` is low. ``axi_arvalid`` is low for
+at least one cycle after every address handshake, so addresses go out at most
+every second cycle. Release 1.2 could issue one in every cycle.
 
 Depth/stencil
 ~~~~~~~~~~~~~

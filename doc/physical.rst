@@ -1966,13 +1966,17 @@ path missed. Each class below has its cause and the fix at that cause.
        queue entry's write enable is ``ts_cmd_valid`` gated by a one-hot
        select kept in registers
      - about 30 cells at the top, no change at the port
-   * - ``axi_arready`` to the 38 address and length registers (decode
-       -56.3 ps)
-     - fanout of 38 through two buffers, capturing registers 41 ps early
-       in the partition's tree
-     - closure at 800 ps: the repair sizes the enable's buffers and cells for
-       the period
-     - sizing and Vt on one net's tree
+   * - ``axi_arready`` to the 38 address and length registers and the
+       issue pointer (decode -56.3 ps; -14.1 ps after closure at 800 ps,
+       run grade-route-1)
+     - the handshake enabled the next address and the pointer's increment,
+       so the input passed an OR, an enable tree of fanout 38 and the
+       pointer's carry logic before its registers
+     - RTL: ``axi_arvalid`` falls for a cycle after each handshake, and the
+       next address is loaded in that cycle from registers, so
+       ``axi_arready`` reaches only the valid's register
+     - one gate; an address at most every second cycle, which the reads'
+       run-ahead hides
    * - ``axi_arvalid``, ``axi_rready`` outputs (decode -19.1 ps)
      - a register ANDed with the synchronized reset, then the port buffer,
        at a fixed 540 ps budget
@@ -1991,10 +1995,11 @@ path missed. Each class below has its cause and the fix at that cause.
      - none
 
 No register slice was added at any port, since every class above closes
-inside the cycle that the protocol gives it. So no port's timing changes
-within its protocol: every ready rises and falls in the same cycle as in
-release 1.2, the queue keeps four entries, and the depth read still returns
-in four cycles.
+inside the cycle that the protocol gives it. One port's timing changes within
+its protocol: ``axi_arvalid`` is low for at least a cycle after each address
+handshake. Every ready rises and falls in the same cycle as in release 1.2,
+the queue keeps four entries, and the depth read still returns in four
+cycles.
 
 Clock tree and views
 ~~~~~~~~~~~~~~~~~~~~

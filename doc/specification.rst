@@ -344,6 +344,15 @@ of a tile are issued together, ahead of any later first read. Every burst has
 ``ARSIZE`` of 16 bytes and an incrementing address, and all use one ID, so
 data returns in request order.
 
+``axi_arvalid`` falls for at least one cycle after every address handshake,
+and the next address is loaded in that cycle, so that ``axi_arready`` reaches
+one register only. An address therefore goes out at most every second cycle.
+Only a burst cut at a 4 KB boundary can be shorter than two beats, and the
+reads run ahead of the data, so the read port's rate is kept. Release 1.2
+could issue an address in every cycle; the change serves the 1,250 MHz
+grade, in which the 540 ps budget of ``axi_arready`` at the decode partition
+left 230 ps for the input and its load of 38 address registers.
+
 The read master checks ``axi_rlast`` against its own beat count. A beat whose
 ``axi_rlast`` is wrong is handled as if it had an error response.
 

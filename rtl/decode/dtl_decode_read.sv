@@ -303,12 +303,15 @@ module dtl_decode_read
   assign burst_offset = tracker_offset[tracker_read_pointer[2:0]];
   assign burst_length = tracker_length[tracker_read_pointer[2:0]];
 
-  // Load the address register from the raw axi_arready port. Only this enable
-  // sits on the input path, and the entry it loads comes from registers.
+  // Drop the valid at a handshake and load the next address in the cycle
+  // after it, from registers alone, so that axi_arready reaches only the
+  // valid's register. An address then goes out at most every second cycle.
+  // Only a burst that a page end cuts is shorter than two beats, and the
+  // reads run ahead of the data, so the read port's rate is kept.
   logic address_load;
   logic issue_pending;
 
-  assign address_load = ~axi_arvalid | axi_arready;
+  assign address_load = ~arvalid_register;
   assign issue_pending = tracker_issue_pointer != tracker_write_pointer;
 
   always_ff @(posedge clk) begin
@@ -320,6 +323,8 @@ module dtl_decode_read
       if (issue_pending) begin
         tracker_issue_pointer <= tracker_issue_pointer + 4'd1;
       end
+    end else if (axi_arready) begin
+      arvalid_register <= 1'b0;
     end
   end
 
