@@ -728,8 +728,8 @@ set spare_leaf_index 0
 dict for {leaf_name iterms} $spare_leaves {
   set leaf_buffer [$block findInst $leaf_name]
   set input [[clock_input $leaf_buffer] getNet]
-  set net [add_clock_net spare_clock_leaf_$spare_leaf_index]
-  add_buffer $spare_leaf_master spare_clock_leaf_buffer_$spare_leaf_index $input $net \
+  set net [add_clock_net clock_spare_leaf_$spare_leaf_index]
+  add_buffer $spare_leaf_master clock_spare_leaf_buffer_$spare_leaf_index $input $net \
     {*}[box_centre [$leaf_buffer getBBox]]
   foreach iterm $iterms {
     $iterm connect $net
