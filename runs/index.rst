@@ -362,6 +362,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0 (sign-off)
      - misses only on fixed-budget port paths and clock gate enables
+   * - grade-route-1
+     - ``dtl_lane``, ``dtl_decode`` at 800 ps
+     - RTL to GDS, final report at 800 ps
+     - +7.0, -14.1
+     - 0, -75.1 ps
+     - +9.5, +11.0 (FF)
+     - 0
+     - 0
+     - lane 46.9%, decode 52.9%; the decode's miss is behind ``axi_arready``
 
 Records
 -------
@@ -406,3 +415,4 @@ Records
    make-signoff-7
    make-signoff-8
    grade-timing-1
+   grade-route-1

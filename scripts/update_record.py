@@ -30,6 +30,14 @@ def main():
     if rows[0] != ["name", "figure", "value"]:
         fail(f"{RECORD} has no header")
     names = [figure for name, figure, _ in rows[1:] if name == level]
+
+    # A speed grade's level starts with the figures of its base level
+    if not names and level.endswith("_1250"):
+        base = level[: -len("_1250")]
+        names = [figure for name, figure, _ in rows[1:] if name == base]
+        rows.extend([level, figure, ""] for figure in names)
+        rows[1:] = sorted(rows[1:], key=lambda row: (row[0], row[1]))
+        print(f"{level}: new rows for the figures of {base}")
     if not names:
         fail(f"{RECORD} holds no figure of {level}")
     missing = [figure for figure in names if figure not in figures]
