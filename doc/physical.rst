@@ -382,8 +382,11 @@ in run top-route-5), so the split is kept.
 
 In the shift mode the tester gives ``scan_in`` and ``scan_out`` 2 ns of the
 10 ns cycle. In the sign-off modes ``scan_enable`` is static, held by case
-analysis, so its budget counts only in the flow, where it sizes the enable's
-buffer tree.
+analysis, so its budget is never timed. The flow leaves the enable free, so
+that hold is repaired on the shift paths, and declares the enable's own paths
+false, since it switches only between shift cycles. Its buffer tree is held
+to the slew, capacitance and fanout limits. At 800 ps its paths, timed at the
+functional period, had taken most of the repair (runs grade-route-1 and -2).
 
 Hold margins
 ~~~~~~~~~~~~
