@@ -371,6 +371,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - lane 46.9%, decode 52.9%; the decode's miss is behind ``axi_arready``
+   * - grade-route-2
+     - ``dtl_lane``, ``dtl_decode`` at 800 ps
+     - global route (stopped in detailed routing)
+     - -26.4 (scan enable pins), +0.1
+     - -3,348.8, 0 ps
+     - +15.0, -2.7 (FF, before routing)
+     - 0
+     - not routed
+     - the lane's repair spent its moves on scan enable pins
 
 Records
 -------
@@ -416,3 +425,4 @@ Records
    make-signoff-8
    grade-timing-1
    grade-route-1
+   grade-route-2
