@@ -133,7 +133,7 @@ check-outline:
 
 # Power breakdown, largest instances and SRAM pin activity of each level's
 # last sign-off run
-POWER_LEVELS := dtl_lane dtl_decode dtl_lane_guard dtl_top
+POWER_LEVELS := dtl_lane dtl_decode dtl_lane_guard dtl_top dtl_lane_1250 dtl_decode_1250 dtl_lane_guard_1250 dtl_top_1250
 
 power-summary:
 	@for level in $(POWER_LEVELS); do scripts/power_summary.py build/signoff/$$level 8 || exit 1; done

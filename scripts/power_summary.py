@@ -5,8 +5,6 @@ import re
 import sys
 from pathlib import Path
 
-PERIOD_NS = 0.889
-
 
 def fail(message):
     print(f"FAIL: {message}", file=sys.stderr)
@@ -25,6 +23,9 @@ def main():
     except (OSError, ValueError) as error:
         fail(f"cannot read {out}/report.json: {error}")
     figures = report.get("figures", {})
+    period_ns = figures.get("period_ns")
+    if not period_ns:
+        fail(f"{out}/report.json has no period_ns")
     names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
              "combinational_power_mw", "leakage_power_mw", "workload_ns"]
     missing = [name for name in names if name not in figures]
@@ -69,7 +70,7 @@ def main():
         name = match.group(1).replace("\\", "")
         if re.search(r"u_ram\.u_ram\.(ren_in|wen_in|ce_in|we_in|rclk|wclk|clk)$", name) \
                 or re.search(r"u_ram\.(ren_in|wen_in|ce_in|we_in|rclk|wclk|clk)$", name):
-            rate = float(match.group(2)) * PERIOD_NS * 1e-9
+            rate = float(match.group(2)) * period_ns * 1e-9
             print(f"    {name:48s} {float(match.group(3)):6.3f} high, {rate:6.3f} toggles a cycle")
             found += 1
     srams = [instance for _, instance, cell in rows if cell.startswith("fake")]
