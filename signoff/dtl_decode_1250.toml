@@ -1,6 +1,6 @@
 # Decode partition sign-off, 1,250 MHz grade
 include = "signoff/dtl_decode_1250.limits.toml"
-design = "designs/dtl_decode.json"
+design = "designs/dtl_decode_1250.json"
 
 [files]
 synth = "build/flow/dtl_decode/results/asap7/dtl_decode/base/1_2_yosys.v"

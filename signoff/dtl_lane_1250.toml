@@ -1,6 +1,6 @@
 # Lane partition sign-off, 1,250 MHz grade
 include = "signoff/dtl_lane_1250.limits.toml"
-design = "designs/dtl_lane.json"
+design = "designs/dtl_lane_1250.json"
 
 [files]
 synth = "build/flow/dtl_lane/results/asap7/dtl_lane/base/1_2_yosys.v"

@@ -1,7 +1,7 @@
 # Lane partition sign-off, guard revision, 1,250 MHz grade
 include = "signoff/dtl_lane_1250.limits.toml"
 name = "dtl_lane_guard_1250"
-design = "designs/dtl_lane_guard.json"
+design = "designs/dtl_lane_guard_1250.json"
 
 # The netlist is the patched RTL's own synthesis, and the layout is the ECO on
 # the routed base lane

@@ -1,6 +1,6 @@
 # Top level sign-off, 1,250 MHz grade
 include = "signoff/dtl_top_1250.limits.toml"
-design = "design.json"
+design = "designs/dtl_top_1250.json"
 
 [files]
 synth = "build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v"

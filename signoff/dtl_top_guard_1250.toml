@@ -1,7 +1,7 @@
 # Top level sign-off, guard revision, 1,250 MHz grade
 include = "signoff/dtl_top_1250.limits.toml"
 name = "dtl_top_guard_1250"
-design = "designs/dtl_top_guard.json"
+design = "designs/dtl_top_guard_1250.json"
 
 [files]
 synth = "build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v"
