@@ -33,7 +33,8 @@ run lock signoff lock
 run guard_sources make guard-sources
 
 # Start the benches, mutants and coverage of every level beside the flow. The
-# guard revision changes only the lane, so its top runs the bench alone.
+# guard revision changes only the lane, so its top runs the bench alone, and
+# the 1,250 MHz grade runs the top's bench at its own period.
 declare -A bench_pid
 declare -A bench_groups=(
   [dtl_lane]=lock,design,bench,mutants,coverage
@@ -41,8 +42,9 @@ declare -A bench_groups=(
   [dtl_top]=lock,design,bench,mutants,coverage
   [dtl_lane_guard]=lock,design,bench,mutants,coverage
   [dtl_top_guard]=lock,design,bench
+  [dtl_top_1250]=lock,design,bench
 )
-bench_levels="dtl_lane dtl_decode dtl_top dtl_lane_guard dtl_top_guard"
+bench_levels="dtl_lane dtl_decode dtl_top dtl_lane_guard dtl_top_guard dtl_top_1250"
 for level in $bench_levels; do
   step "start bench_$level"
   signoff run signoff/$level.toml --only ${bench_groups[$level]} -j 2 \
