@@ -1965,10 +1965,14 @@ path missed. Each class below has its cause and the fix at that cause.
        flat -71.8 ps)
      - nine cells after a 400 ps budget: the accept was decoded, added to
        each slot's count and compared before the count's register
-     - RTL: the accept selects between counts formed from registers, and a
-       queue entry's write enable is ``ts_cmd_valid`` gated by a one-hot
-       select kept in registers
-     - about 30 cells at the top, no change at the port
+     - RTL: the scoreboard counts each accept a cycle late from a register
+       and adds it back where it reads the count, and a queue entry's write
+       enable is ``ts_cmd_valid`` gated by an entry select formed from
+       registers. Selecting between counts formed ahead of the accept (the
+       first try) was mapped back into nine cells by synthesis, which cannot
+       know that the input arrives last (-51.0 ps on the top after its clock
+       tree, run grade-top-1)
+     - four registers and a few gates at the top, no change at the port
    * - ``axi_arready`` to the 38 address and length registers and the
        issue pointer (decode -56.3 ps; -14.1 ps after closure at 800 ps,
        run grade-route-1)

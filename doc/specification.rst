@@ -689,12 +689,13 @@ The constraints take the grade from ``DTL_GRADE`` (1125, the default, or
 1250). The faster grade shortens only the period and the top's share of the
 partition links (see "Perpignan-DTL physical plan", Speed grades).
 
-Inside the design one change was made for the faster grade, where the tile
-scheduler's port leaves the least time. The accept of a tile command only
-selects between each slot's command count with and without it, both formed
-from registers, and a queue entry's write enable is ``ts_cmd_valid`` gated
-by a one-hot entry select kept in registers. Neither changes what the port
-sees.
+Inside the design two changes were made for the faster grade, where the
+tile scheduler's and the read address ports leave the least time. The
+scoreboard counts each accepted tile command one cycle late, from a
+register, and adds that cycle's accept back wherever it reads the count, and
+a queue entry's write enable is ``ts_cmd_valid`` gated by an entry select
+formed from registers. Neither changes what the port sees. The read master
+lowers ``axi_arvalid`` for a cycle after each address handshake (see Reads).
 
 Throughput
 ----------

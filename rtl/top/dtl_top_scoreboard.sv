@@ -32,8 +32,7 @@ module dtl_top_scoreboard (
   logic [SLOTS-1:0] accepted;
   logic [SLOTS-1:0] dispatched;
   logic [2:0]       outstanding [SLOTS];
-  logic [2:0]       outstanding_kept [SLOTS];
-  logic [2:0]       outstanding_added [SLOTS];
+  logic [SLOTS-1:0] accepted_q;
   logic [SLOTS-1:0] last_command;
   logic [SLOTS-1:0] error_clear;
   logic [SLOTS-1:0] error_set;
@@ -49,7 +48,7 @@ module dtl_top_scoreboard (
 
     assign slot_arrived_error[slot] = |(lanes_arrived[slot] & done_error);
     assign complete[slot] = &lanes_done[slot];
-    assign last_command[slot] = outstanding[slot] == 3'd1;
+    assign last_command[slot] = (outstanding[slot] + 3'(accepted_q[slot])) == 3'd1;
   end
 
   // Pick the lowest complete slot
@@ -59,13 +58,6 @@ module dtl_top_scoreboard (
   // Decode the queue events
   assign accepted = {SLOTS{accept}} & (4'd1 << accept_slot);
   assign dispatched = {SLOTS{dispatch}} & (4'd1 << dispatch_slot);
-
-  // Count with and without an accept ahead of the accept itself, which
-  // arrives last from the tile scheduler's port, so that it only selects
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_count
-    assign outstanding_kept[slot] = outstanding[slot] - 3'(report[slot]);
-    assign outstanding_added[slot] = outstanding_kept[slot] + 3'd1;
-  end
 
   // Apply ERROR clears once
   // The clear request is held for a whole cfg_clk cycle. It is applied only in
@@ -80,6 +72,7 @@ module dtl_top_scoreboard (
         lanes_done[slot] <= '0;
         outstanding[slot] <= '0;
       end
+      accepted_q <= '0;
       tile_error <= '0;
       slot_resident <= '0;
       slot_loading <= '0;
@@ -88,10 +81,14 @@ module dtl_top_scoreboard (
       tiles <= '0;
       report_valid_q <= 1'b0;
     end else begin
+      // Count each accept one cycle late, from a register, because
+      // ts_cmd_valid arrives last from the port. The count's one reader adds
+      // the last cycle's accept back, so the slot's state is unchanged.
       for (int slot = 0; slot < SLOTS; slot++) begin
         lanes_done[slot] <= (lanes_done[slot] & {LANES{~report[slot]}}) | lanes_arrived[slot];
-        outstanding[slot] <= accepted[slot] ? outstanding_added[slot] : outstanding_kept[slot];
+        outstanding[slot] <= outstanding[slot] + 3'(accepted_q[slot]) - 3'(report[slot]);
       end
+      accepted_q <= accepted;
       tile_error <= (tile_error & ~report) | slot_arrived_error;
       slot_loading <= (slot_loading & ~report) | dispatched;
 
