@@ -133,7 +133,12 @@ if {$one_corner} {
 } else {
   repair_design -verbose -slew_margin 0 -cap_margin 0 -max_wire_length $::env(DTL_MAX_WIRE_LENGTH)
   leave_out_apart $apart
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  # The resizer can stop on a net whose global route it cannot rebuild
+  # (RSZ-0074, runs top-route-10 and grade-top-1). Its changes so far stay,
+  # the hold repair follows, and sign-off judges what is left.
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
+    puts "Routed top: the setup repair stopped: $message"
+  }
   repair_timing -hold -hold_margin 2 -verbose
   take_in_apart $apart
 }
