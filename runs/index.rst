@@ -380,6 +380,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - not routed
      - the lane's repair spent its moves on scan enable pins
+   * - grade-top-1
+     - ``dtl_top`` on grade-route-1's partitions
+     - detailed routing; stopped in the routed-top repair (RSZ-0074)
+     - -51.0 after the tree, -48.0 routed
+     - -523.9 ps (global route)
+     - +0.2 (FF, cfg_clk paths aside)
+     - 0
+     - not finished
+     - spare flops on leaves of their own; ``ts_cmd_valid`` still nine cells deep
 
 Records
 -------
@@ -426,3 +435,4 @@ Records
    grade-timing-1
    grade-route-1
    grade-route-2
+   grade-top-1
