@@ -389,6 +389,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - not finished
      - spare flops on leaves of their own; ``ts_cmd_valid`` still nine cells deep
+   * - grade-route-3
+     - ``dtl_lane``, ``dtl_decode`` at 800 ps
+     - RTL to GDS, final report at 800 ps
+     - +37.8, +4.3
+     - 0, 0
+     - +3.7, +10.6 (FF)
+     - 0
+     - 0
+     - lane 46.2%, 28,608 cells; decode 52.9%, 16,483 cells
 
 Records
 -------
@@ -436,3 +445,4 @@ Records
    grade-route-1
    grade-route-2
    grade-top-1
+   grade-route-3
