@@ -47,8 +47,10 @@ $(ECO_WORK)/synth: $(ECO_WORK)/synth.settings
 guard-synth: $(ECO_WORK)/synth
 	$(call guard_orfs,VERILOG_FILES='$(GUARD_SOURCES)' synth)
 
-# Hold slack in ps at FF that a new cell's input keeps where the ECO takes it
-# from a buffered copy, for the wires that routing adds to the estimate
+# Setup slack at SS and hold slack at FF in ps that a new cell's input keeps
+# where the ECO takes it from a buffered copy, for the wires that routing
+# adds to the placement's estimate
+GUARD_TAP_SETUP := 20
 GUARD_TAP_HOLD := 10
 
 # ECO on the routed base lane, then its GDS by the flow's own merge
@@ -58,7 +60,7 @@ $(GUARD_OUTPUTS) &: $(GUARD_RESULTS)/1_synth.odb $(GUARD_RESULTS)/1_2_yosys.v \
     $(ECO_ROOT)/scripts/eco_layers.py
 	rm -f $(GUARD_OUTPUTS)
 	$(call guard_orfs,run RUN_SCRIPT=$(ECO_ROOT)/eco/guard_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_BASE=$(GUARD_BASE) DTL_ECO_TAP_HOLD=$(GUARD_TAP_HOLD))
+	  ECO_BASE=$(GUARD_BASE) DTL_ECO_TAP_SETUP=$(GUARD_TAP_SETUP) DTL_ECO_TAP_HOLD=$(GUARD_TAP_HOLD))
 	python3 $(ECO_ROOT)/scripts/eco_layers.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(GUARD_BASE)/6_final.def $(GUARD_RESULTS)/6_final.def \
 	  $(FLOW_BUILD)/dtl_lane/reports/asap7/dtl_lane/$(GUARD_VARIANT)/6_eco_layers.txt

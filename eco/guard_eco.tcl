@@ -686,17 +686,25 @@ proc source_point {net} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Take each signal from outside the cones at the copy that times best. The
-# flow buffered long and busy nets, and a new load on the driver's own net
-# would hang a long wire there, but a copy behind hold buffers is late: the
-# nearest copy of ds_req_valid for the guard's ready logic lay behind seven
-# of them, 46 ps short at 800 ps (run grade-timing-1). Each copy is tried on
-# the placement's wire estimate, and the one with the most setup slack
-# through the new pin is taken among those whose hold slack at FF keeps
-# DTL_ECO_TAP_HOLD ps; where none does, the one with the most hold slack.
+# Take each signal from outside the cones at a buffered copy of it. The flow
+# buffered long and busy nets, so a copy near the new cell keeps the wire
+# short, but a copy behind hold buffers can be late: the nearest copy of
+# ds_req_valid for the guard's ready logic lay behind seven of them, 46 ps
+# short at 800 ps (run grade-timing-1). And the driver's own net takes the
+# load onto every other path of that net: taken for the earliest arrival, the
+# reset register's net rose to 349 ps of slew and its outputs missed by
+# 57 ps (run grade-signoff-1). So each copy is tried on the placement's wire
+# estimate, and the nearest is taken among those that keep DTL_ECO_TAP_SETUP
+# ps of setup and DTL_ECO_TAP_HOLD ps of hold at FF through the new pin, add
+# no slew violation and leave the design's worst setup slack no lower than
+# before. Where none does, the copy with the most setup slack among those
+# that keep the hold, or else the one with the most hold slack, is taken.
+set tap_setup $::env(DTL_ECO_TAP_SETUP)
 set tap_hold $::env(DTL_ECO_TAP_HOLD)
+set block [ord::get_db_block]
 set tapped 0
 foreach inst $new_cells {
+  lassign [dict get $targets $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL"
@@ -715,30 +723,45 @@ foreach inst $new_cells {
     if {[llength $copies] == 1} {
       continue
     }
+
+    # Timing and slew with the pin on its present net, then on each copy
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    set best ""
+    estimate_parasitics -placement
+    set design_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set slew_count [sta::max_slew_violation_count]
+    set trials {}
     foreach copy $copies {
       $iterm disconnect
       $iterm connect $copy
       estimate_parasitics -placement
-      set setup [get_property $pin slack_max]
-      set hold [get_property $pin slack_min]
-      set kept [expr {$hold >= $tap_hold}]
-      if {$best eq "" || $kept > $best_kept
-          || ($kept == $best_kept && ($kept ? $setup > $best_setup : $hold > $best_hold))} {
-        set best $copy
-        set best_kept $kept
-        set best_setup $setup
-        set best_hold $hold
-      }
+      lassign [source_point $copy] copy_x copy_y
+      lappend trials [list $copy [get_property $pin slack_max] [get_property $pin slack_min] \
+        [expr {abs($copy_x - $x) + abs($copy_y - $y)}] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] [sta::max_slew_violation_count]]
     }
+    set kept [lmap trial $trials {
+      lassign $trial copy setup hold distance worst slews
+      if {$setup < $tap_setup || $hold < $tap_hold || $slews > $slew_count
+          || $worst < min($design_setup, 0.0) - 0.5} continue
+      set trial
+    }]
+    if {[llength $kept]} {
+      set best [lindex [lsort -real -index 3 $kept] 0]
+    } else {
+      set held [lmap trial $trials {if {[lindex $trial 2] < $tap_hold} continue; set trial}]
+      set best [expr {[llength $held] ? [lindex [lsort -real -decreasing -index 1 $held] 0]
+                      : [lindex [lsort -real -decreasing -index 2 $trials] 0]}]
+    }
+    lassign $best copy setup hold distance worst
     $iterm disconnect
-    $iterm connect $best
-    if {$best ne $net} {
+    $iterm connect $copy
+    if {$copy ne $net} {
       incr tapped
     }
-    puts [format "Tap of %s/%s: %s of %d copies, setup %.1f ps, hold %.1f ps" [$inst getName] \
-      [[$iterm getMTerm] getName] [$best getName] [llength $copies] $best_setup $best_hold]
+    puts [format "Tap of %s/%s: %s of %d copies%s, %.1f um away, setup %.1f ps, hold %.1f ps, design setup %.1f ps" \
+      [$inst getName] [[$iterm getMTerm] getName] [$copy getName] [llength $copies] \
+      [expr {[llength $kept] ? "" : " (none meets every bound)"}] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+      $setup $hold $worst]
   }
 }
 puts "Took $tapped inputs of new cells from buffered copies"
