@@ -2,33 +2,63 @@ name,figure,value
 dtl_decode,bench_ds_read_latency,4
 dtl_decode,bench_lane_pixels,8
 dtl_decode,bench_plane_tile_cycles,32
-dtl_decode,cell_area_um2,2245.76
+dtl_decode,cell_area_um2,2245.66
 dtl_decode,core_area_um2,9611.95
 dtl_decode,die_area_um2,10045
 dtl_decode,excepted_endpoints,0
 dtl_decode,exceptions,2
-dtl_decode,hold_slack_ns,0.012671
+dtl_decode,hold_slack_ns,0.010608
 dtl_decode,period_ns,0.889
-dtl_decode,power_mw,20.7316
-dtl_decode,setup_slack_ns,0.032725
-dtl_decode,synth_cells,12046
+dtl_decode,power_mw,20.7157
+dtl_decode,setup_slack_ns,0.068385
+dtl_decode,synth_cells,12085
 dtl_decode,timed_endpoints,12480
-dtl_decode,wire_length_um,97467
+dtl_decode,wire_length_um,97546.8
+dtl_decode_1250,bench_ds_read_latency,4
+dtl_decode_1250,bench_lane_pixels,8
+dtl_decode_1250,bench_plane_tile_cycles,32
+dtl_decode_1250,cell_area_um2,2245.66
+dtl_decode_1250,core_area_um2,9611.95
+dtl_decode_1250,die_area_um2,10045
+dtl_decode_1250,excepted_endpoints,0
+dtl_decode_1250,exceptions,2
+dtl_decode_1250,hold_slack_ns,0.010608
+dtl_decode_1250,period_ns,0.8
+dtl_decode_1250,power_mw,22.9941
+dtl_decode_1250,setup_slack_ns,0.004303
+dtl_decode_1250,synth_cells,12085
+dtl_decode_1250,timed_endpoints,12480
+dtl_decode_1250,wire_length_um,97546.8
 dtl_lane,bench_ds_read_latency,4
 dtl_lane,bench_lane_pixels,8
 dtl_lane,bench_plane_tile_cycles,32
-dtl_lane,cell_area_um2,3925.9
+dtl_lane,cell_area_um2,3867.27
 dtl_lane,core_area_um2,10905.2
 dtl_lane,die_area_um2,11379.1
 dtl_lane,excepted_endpoints,0
 dtl_lane,exceptions,2
-dtl_lane,hold_slack_ns,0.011119
+dtl_lane,hold_slack_ns,0.003684
 dtl_lane,period_ns,0.889
-dtl_lane,power_mw,38.8864
-dtl_lane,setup_slack_ns,0.058073
+dtl_lane,power_mw,38.7331
+dtl_lane,setup_slack_ns,0.081804
 dtl_lane,synth_cells,22987
 dtl_lane,timed_endpoints,17860
-dtl_lane,wire_length_um,153712
+dtl_lane,wire_length_um,151230
+dtl_lane_1250,bench_ds_read_latency,4
+dtl_lane_1250,bench_lane_pixels,8
+dtl_lane_1250,bench_plane_tile_cycles,32
+dtl_lane_1250,cell_area_um2,3867.27
+dtl_lane_1250,core_area_um2,10905.2
+dtl_lane_1250,die_area_um2,11379.1
+dtl_lane_1250,excepted_endpoints,0
+dtl_lane_1250,exceptions,2
+dtl_lane_1250,hold_slack_ns,0.003684
+dtl_lane_1250,period_ns,0.8
+dtl_lane_1250,power_mw,43.0037
+dtl_lane_1250,setup_slack_ns,0.037804
+dtl_lane_1250,synth_cells,22987
+dtl_lane_1250,timed_endpoints,17860
+dtl_lane_1250,wire_length_um,151230
 dtl_lane_guard,bench_ds_read_latency,4
 dtl_lane_guard,bench_lane_pixels,8
 dtl_lane_guard,bench_plane_tile_cycles,32
