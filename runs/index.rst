@@ -446,3 +446,4 @@ Records
    grade-route-2
    grade-top-1
    grade-route-3
+   grade-signoff-1
