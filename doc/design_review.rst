@@ -472,9 +472,12 @@ at 800 ps, and the budgets, drop shares and view shifts.
        delay beyond a few free spare buffers.
      - high
      - The ECO tries each buffered copy of a signal on the placement's wire
-       estimate and takes the one with the most setup slack through the new
-       pin among those that keep 10 ps of hold at FF, or else the one with
-       the most hold slack.
+       estimate and takes the nearest among those that keep 20 ps of setup
+       and 10 ps of hold at FF through the new pin, add no slew violation
+       and leave the design's worst setup no lower. Taking the copy with
+       the most setup slack, the first rule, often loaded the driver's own
+       net (run grade-signoff-1: 349 ps of slew on the reset register's
+       net, -56.8 ps on its paths).
      - the ECO's log (one line a tap, with its setup and hold), and
        ``dtl_lane_guard`` and ``dtl_lane_guard_1250`` hold at FF, flat timing
        of the guard revision at FF

@@ -1998,7 +1998,9 @@ path missed. Each class below has its cause and the fix at that cause.
    * - the guard's ``ds_req_valid`` to ``ready_q`` (guard -46.1 ps)
      - the ECO took the input from a copy behind seven hold buffers
        (about 170 ps at SS)
-     - the ECO never takes a copy behind a hold buffer
+     - the ECO takes the nearest copy that keeps 20 ps of setup and 10 ps
+       of hold through the new pin, adds no slew violation and leaves the
+       design's worst setup no lower
      - none
 
 No register slice was added at any port, since every class above closes
