@@ -14,10 +14,12 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) < 2:
-        fail("usage: update_record.py LEVEL [SIGNOFF_OUT]")
-    level = sys.argv[1]
-    out = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("build/signoff") / level
+    arguments = [argument for argument in sys.argv[1:] if argument != "--partial"]
+    partial = len(arguments) < len(sys.argv) - 1
+    if not arguments:
+        fail("usage: update_record.py LEVEL [SIGNOFF_OUT] [--partial]")
+    level = arguments[0]
+    out = Path(arguments[1]) if len(arguments) > 1 else Path("build/signoff") / level
     try:
         report = json.loads((out / "report.json").read_text())
     except (OSError, ValueError) as error:
@@ -40,13 +42,24 @@ def main():
         print(f"{level}: new rows for the figures of {base}")
     if not names:
         fail(f"{RECORD} holds no figure of {level}")
+
+    # A run of some groups (--only) renews only the figures that it measured
     missing = [figure for figure in names if figure not in figures]
-    if missing:
+    if missing and not partial:
         fail(f"{out}/report.json has no {', '.join(missing)}")
+    if missing:
+        if level.endswith("_1250") and any(row[0] == level and row[1] in missing and not row[2] for row in rows[1:]):
+            base = level[: -len("_1250")]
+            values = {row[1]: row[2] for row in rows[1:] if row[0] == base}
+            for row in rows[1:]:
+                if row[0] == level and row[1] in missing and not row[2]:
+                    row[2] = values[row[1]]
+            print(f"{level}: figures not measured start from {base}")
+        print(f"{level}: kept {', '.join(missing)}")
 
     # Write the new values in place
     for row in rows[1:]:
-        if row[0] == level:
+        if row[0] == level and row[1] in figures:
             old = row[2]
             row[2] = f"{figures[row[1]]:.6g}"
             if row[2] != old:
