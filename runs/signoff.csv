@@ -62,19 +62,35 @@ dtl_lane_1250,wire_length_um,151230
 dtl_lane_guard,bench_ds_read_latency,4
 dtl_lane_guard,bench_lane_pixels,8
 dtl_lane_guard,bench_plane_tile_cycles,32
-dtl_lane_guard,cell_area_um2,3925.9
+dtl_lane_guard,cell_area_um2,3867.27
 dtl_lane_guard,core_area_um2,10905.2
 dtl_lane_guard,die_area_um2,11379.1
 dtl_lane_guard,eco_cells,0
 dtl_lane_guard,excepted_endpoints,0
 dtl_lane_guard,exceptions,2
-dtl_lane_guard,hold_slack_ns,0.011142
+dtl_lane_guard,hold_slack_ns,0.003686
 dtl_lane_guard,period_ns,0.889
-dtl_lane_guard,power_mw,38.8892
-dtl_lane_guard,setup_slack_ns,0.037127
+dtl_lane_guard,power_mw,38.7374
+dtl_lane_guard,setup_slack_ns,0.080292
 dtl_lane_guard,synth_cells,23121
 dtl_lane_guard,timed_endpoints,17864
-dtl_lane_guard,wire_length_um,154385
+dtl_lane_guard,wire_length_um,151912
+dtl_lane_guard_1250,bench_ds_read_latency,4
+dtl_lane_guard_1250,bench_lane_pixels,8
+dtl_lane_guard_1250,bench_plane_tile_cycles,32
+dtl_lane_guard_1250,cell_area_um2,3867.27
+dtl_lane_guard_1250,core_area_um2,10905.2
+dtl_lane_guard_1250,die_area_um2,11379.1
+dtl_lane_guard_1250,eco_cells,0
+dtl_lane_guard_1250,excepted_endpoints,0
+dtl_lane_guard_1250,exceptions,2
+dtl_lane_guard_1250,hold_slack_ns,0.003686
+dtl_lane_guard_1250,period_ns,0.8
+dtl_lane_guard_1250,power_mw,43.0085
+dtl_lane_guard_1250,setup_slack_ns,0.032454
+dtl_lane_guard_1250,synth_cells,23121
+dtl_lane_guard_1250,timed_endpoints,17864
+dtl_lane_guard_1250,wire_length_um,151912
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
