@@ -86,6 +86,9 @@ lib = { slow = "build/flow/abstracts-guard/dtl_lane_slow.lib", typical = "build/
 
 [[macro]]
 name = "dtl_decode"
+# This grade's own run of the partition judges its GDS and gives its power,
+# since the 1,250 MHz run of the same GDS lies under build/signoff as well
+report = "build/signoff/dtl_decode/report.json"
 lef = "build/flow/abstracts/dtl_decode.lef"
 gds = "build/flow/dtl_decode/results/asap7/dtl_decode/base/6_final.gds"
 lib = { slow = "build/flow/abstracts/dtl_decode_slow.lib", typical = "build/flow/abstracts/dtl_decode_typ.lib", fast = "build/flow/abstracts/dtl_decode_fast.lib" }
