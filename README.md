@@ -5,121 +5,113 @@ mobile GPU. At the start of a render pass it reads compressed 32x32 depth tiles
 over a 128-bit AXI4 read port, expands them from plane equations, residuals or
 raw depth, and writes them into four tile slots of tile depth memory, which the
 depth/stencil unit reads and writes through one port per lane. It is built in
-ASAP7 in three levels: the top (`dtl_top`), one decode partition
+ASAP7 at 1.125 GHz in three levels: the top (`dtl_top`), one decode partition
 (`dtl_decode`, two 256x128 staging SRAMs) and four copies of one lane
-partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all. One layout
-serves two speed grades, sorted by tested speed: `core_clk` at 1,125 MHz
-(889 ps) and at 1,250 MHz (800 ps), both at SS, 0.63 V, 100 C.
+partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Routed top (run make-signoff-9), drawn from the routed top and partition
+*Routed top (run make-signoff-8), drawn from the routed top and partition
 databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
-**Release 2.0, commit `@@COMMIT@@`.** One `make signoff` from a fresh clone
-(run make-signoff-9) built every level once, closed at 800 ps, ran the
-metal-only guard ECO, wrote the hand-off views of both revisions with each
-grade's constraints, and gave SIGNOFF PASS in the release run (`signoff run
---release`: every check, nothing open) of all ten configurations: `dtl_lane`,
-`dtl_decode`, `dtl_lane_guard`, `dtl_top` and `dtl_top_guard` under the
-1,125 MHz limits, and the same five with `_1250` under the 1,250 MHz limits.
-@@GUARDNOTE@@ `make checks`, `make checks-guard` and `make test-checks`
-passed on its databases, flat timing at 889 and 800 ps among them. The tables
+**Release 1.2, commit `127f37b`.** One `make signoff` from a fresh clone
+(run make-signoff-8) built both revisions from their RTL and gave SIGNOFF
+PASS in the release run (`signoff run --release`: every check, nothing open)
+of every level: `dtl_lane`, `dtl_decode`, `dtl_lane_guard`, `dtl_top` and
+`dtl_top_guard`. The hand-off views of both revisions were written, and
+`make checks`, `make checks-guard` and `make test-checks` passed. Release 1.2
+puts spare cells into the base layers of every level and delivers the guard
+revision as a metal-only ECO on them, so that both revisions share every
+base layer, fill included ("Perpignan-DTL physical plan", Spare cells). The
+clock, function, interface and outline are those of release 1.1. The tables
 below and under "Targets and results" give that run's figures.
-
-| Change from release 1.2 | Reason |
-|---|---|
-| Every level is closed at 800 ps (`DTL_GRADE = 1250` in each `config.mk`, which the functional constraints turn into the period and the partition link budgets) | one layout for both grades; a partition closed at 800 ps also meets its 889 ps budgets on every pin |
-| The top's scoreboard counts each accepted tile command one cycle late and adds it back where it reads the count; a queue entry's write enable is `ts_cmd_valid` gated by an entry select from registers | `ts_cmd_valid` passed nine cells after its 400 ps budget (-46.3 ps at 800 ps on release 1.2's layout, run grade-timing-1) |
-| `axi_arvalid` falls for a cycle after each address handshake, and the next address loads in that cycle from registers | `axi_arready` drove an enable tree of 38 registers and the issue pointer's carry (-14.1 ps after closure, run grade-route-1); the reads run ahead of the data, so a plane-mask tile still fills in 32 cycles |
-| The lane's flow keeps 40 ps more setup on every clock gate enable; sign-off and the ECO time them without it | the guard ECO loads the arbitration's registers and cannot size (design review G2) |
-| The scan enable's own paths are false in the flow only | at 800 ps the lane's repair spent over a thousand moves on scan enable pins, which sign-off holds constant (run grade-route-2) |
-| Every spare cluster also holds AO22, NAND3, XNOR2 and a tie-high cell; two of the top's spare flops are on `cfg_clk` | a fix in those functions or in the register block stays metal-only (finding F3) |
-| The top's spare flops come off the clock net before the tree and get leaves of their own after it | they had spread the free register tree over the core and cost flat setup 20.2 ps (finding F2) |
-| The partition views' earliest-arrival shift is measured without derates | the top applied the derates' spread twice and padded the fill buses with hold buffers (finding F1) |
-| Every routed-top repair session reads the committed constraints after the extracted wires | the two-corner session read the routing step's reference pins (finding F4) |
-| The guard ECO takes each input from the nearest buffered copy that keeps 20 ps of setup and 10 ps of hold, adds no slew violation and keeps the design's worst setup | the copy with the most slack was often the driver's own net, which then broke slew (run grade-signoff-1) |
-| `make signoff` runs the ten release runs side by side with the top's layout and the project's checks | five more release runs within about four and a half hours (finding F5) |
-
-The interface keeps every handshake rule of release 1.2 except the read
-address valid, which is low for at least a cycle after each handshake
-("Perpignan-DTL interface", Reads). The depth read still returns in four
-cycles. The plan's "Speed grades" section gives the cause, fix and cost of
-each class of path at 800 ps.
 
 | Level | Clusters | Spare cells | Area (um2) | Share of cells |
 |---|---|---|---|---|
-| `dtl_lane`, each of four | 15 | 435 | 46.4 | 1.72% |
-| `dtl_decode` | 12 | 348 | 37.1 | 2.47% |
-| `dtl_top`, own logic | 7 | 203 | 21.6 | 3.82% |
+| `dtl_lane`, each of four | 15 | 360 | 38.1 | 1.43% |
+| `dtl_decode` | 12 | 288 | 30.4 | 2.05% |
+| `dtl_top`, own logic | 7 | 168 | 17.8 | 3.16% |
 
-Each cluster holds two SDFHx1 flops (sinks of a clock tree and links of a
-scan chain, D tied low), 21 gates of 15 kinds, a tie-high and five tie-low
-cells; the mix and the placement rule are in the plan. The guard stepping
-adds, moves and removes no cell. It takes 22 spares (2 SDFHx1 and 20 gates),
-routes 53 changed nets again, and the router changes the wiring of 111 nets
-on V1 to V4 and M2 to M5, so the stepping changes those metal and via masks
-and no other. Sign-off's `frozen` check of the guard lane passed in both
-grades with `base_layers`, `placement`, `pins`, `outline` and `clock_tree`
-kept.
+Each cluster holds two SDFHx1 flops (sinks of the `core_clk` tree and links
+of a scan chain, D tied low), 18 gates of 12 kinds and four tie-low cells;
+the mix and the placement rule are in the plan. The guard stepping adds, moves and removes no cell. It takes 22
+spares (2 SDFHx1 and 20 gates), routes 49 changed nets again, and the
+router changes the wiring of 90 nets on V1 to V4 and M2 to M5, so the
+stepping changes those metal and via masks and no other. Sign-off's
+`frozen` check of the guard lane passed with `base_layers`, `placement`,
+`pins`, `outline` and `clock_tree` kept.
 
-| Level | Release 1.2 at 889 ps (mW) | Release 2.0 at 889 ps (mW) | Goal (mW) | Release 2.0 at 800 ps (mW) | Goal (mW) |
-|---|---|---|---|---|---|
-| `dtl_lane`, each of four | 38.89 | 38.73 | 41.0 | 43.00 | 45.5 |
-| `dtl_lane_guard` | 38.89 | 38.74 | 41.0 | 43.01 | 45.5 |
-| `dtl_decode` | 20.73 | 20.72 | 21.5 | 22.99 | 23.8 |
-| `dtl_top`, whole design | 178.54 | @@P_TOP@@ | 188.0 | @@P_TOP1250@@ | 208.8 |
-| `dtl_top_guard`, whole design | 178.55 | @@P_TOPG@@ | 188.0 | @@P_TOPG1250@@ | 208.8 |
+| Level | Release 1.0 (mW) | Release 1.1 (mW) | Release 1.2 (mW) | Goal (mW) |
+|---|---|---|---|---|
+| `dtl_lane`, each of four | 52.45 | 38.81 | 38.89 | 41.0 |
+| `dtl_lane_guard` | 52.46 | 38.81 | 38.89 | 41.0 |
+| `dtl_decode` | 24.23 | 20.61 | 20.73 | 21.5 |
+| `dtl_top`, whole design | 236.2 | 178.19 | 178.54 | 188.0 |
+| `dtl_top_guard`, whole design | 236.25 | 178.20 | 178.55 | 188.0 |
 
 Power is sign-off's figure on the workload of the top-level bench (1,703 ns
-at 889 ps and 1,532 ns at 800 ps, typical corner), and the top counts each
-partition copy at its own run's figure.
+at 889 ps, typical corner), and the top counts each partition copy at its
+own run's figure. Release 1.0's figures are those of its record
+(`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
 
 **Earlier releases.** Each release was signed off against the limits files
 of its own commit, and its run is repeated from that commit: `git clone`
 this repository, `git checkout` the commit, and run `make signoff` with an
 empty build folder and the limits files as that commit holds them. Release
-1.2 is commit `127f37b` (run make-signoff-8, 4 h 1 min), the 1,125 MHz design
-with spare cells in every level's base layers and the guard revision as a
-metal-only ECO on them. Release 1.1 is commit `0b25c89` (run
-make-signoff-5, 194 minutes), the same design without spare cells, whose
-guard revision adds 22 cells with new base layers. Release 1.0 is commit
-`3616e63` (run make-signoff-3, 158 minutes). The limits held for the project
-today add power goals that release 1.0 misses (52.45 mW a lane against
-41.0 mW), and the 1,250 MHz limits files, which no earlier commit holds. At
-those commits sign-off's lock item, which compares the commit's limits files
-with today's, therefore fails, while every other item judges the commit's own
-limits. Those repeats have not been run.
+1.1 is commit `0b25c89` (run make-signoff-5, 194 minutes), the same design
+without spare cells, whose guard revision adds 22 cells with new base
+layers; release 1.0 is commit `3616e63` (run make-signoff-3, 158 minutes). The limits held for the
+project today add power goals that release 1.0 misses (52.45 mW a lane
+against 41.0 mW). At commit `3616e63` sign-off's lock item, which compares
+the commit's limits files with today's, therefore fails, while every other
+item judges the commit's own limits. That repeat has not been run. Release
+1.1's limits files equal today's.
 
-**RTL.** The base revision's RTL and bench were frozen at commit `d2018c9`;
-release 2.0 changes the top's scoreboard and queue and the decode
-partition's read master as listed above, and the bench is unchanged since
-commit `018b113`. The guard revision's RTL and bench changes are patches in `eco/guard/`
+**RTL freeze.** The base revision's RTL and bench are frozen at commit
+`d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
 that make applies to a copy.
 
 ## Targets and results
 
 Slack is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
 with scan flops, clock gates, 5% derates, the specification's uncertainty and
-extracted wires, from the levels' release runs in run make-signoff-9. The top
-is timed on the partitions' views, whose fast and typical views carry each
-output's earliest clock-to-output and whose slow view its latest, and flat
-timing reads every level's netlist and wires together. Hold does not depend
-on the period, so one hold figure serves both grades.
+extracted wires, from the levels' whole sign-off runs. The top is timed on
+the partitions' views, whose fast and typical views carry each output's
+earliest clock-to-output and whose slow view its latest, and flat timing
+reads every level's netlist and wires together.
 
-| Target | Specification | 1,125 MHz grade | 1,250 MHz grade |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps and 800 ps, WNS >= 0 | +81.8 / +68.4 / @@S_TOP@@ ps (sign-off); flat @@FLAT@@ ps (guard revision @@FLATG@@ ps) | +37.8 / +4.3 / @@S_TOP1250@@ ps (sign-off); flat @@FLAT1250@@ ps (guard revision @@FLATG1250@@ ps) |
-| Guard lane setup | as above | +80.3 ps | +32.5 ps |
-| `cfg_clk` setup | 1,778 ps and 1,600 ps | within the top's @@S_TOP@@ ps | within the top's @@S_TOP1250@@ ps |
-| Hold, every corner | >= 0 | lane +13.7 / +6.8 / +3.7 ps at SS / TT / FF, decode +30.7 / +17.4 / +10.6 ps, top @@H_TOP@@ ps (sign-off); flat @@FLATH@@ ps at FF | the same layout and hold |
-| Power on the workload | lane 41.0 / 45.5 mW, decode 21.5 / 23.8 mW, whole design 188.0 / 208.8 mW | 38.73, 20.72, @@P_TOP@@ mW | 43.00, 22.99, @@P_TOP1250@@ mW |
-| Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | 4 cycles (bench at 800 ps) |
-| Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | 32 x 8 = 256 |
-| Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle (bench) | the same cycles |
-@@TABLE_REST@@
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +58.1 / +32.7 / +42.7 ps (sign-off); flat +17.2 ps at SS (guard revision +16.9 ps) | make-signoff-8 |
+| `cfg_clk` setup | 1778 ps | within the top's +42.7 ps (sign-off) | make-signoff-8 |
+| Hold, every corner | >= 0 | lane +11.1 ps, decode +12.7 ps, top +10.1 / +10.6 / +6.4 ps at SS / TT / FF (sign-off); flat +10.1 ps at SS, +8.4 ps at FF | make-signoff-8 |
+| Power on the workload | lane 41.0 mW, decode 21.5 mW, whole design 188.0 mW | 38.89 mW, 20.73 mW, 178.54 mW (guard revision 38.89 and 178.55 mW) | make-signoff-8 |
+| Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | bench `workload`, guard bench |
+| Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
+| Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 447.1 ps mean, 469.2 ps at most, cfg_clk 456.8 ps from the core_clk port at SS (flat) | make-signoff-8 |
+| Skew | 100 ps, 80 ps in a partition | 70.7 ps at SS, 62.4 ps at FF across the design (flat); lane 34.9 ps, decode 28.9 ps; every level passes sign-off's clocks check, the top's port registers at most 23.2 ps from their mean against 44.45 ps | make-signoff-8 |
+| SLVT share | at most 32% of cells | lane 5.2% (guard lane 5.2%), decode 3.1%, top 9.2% on the routed levels (`make check-slvt`) | make-signoff-8 |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | make-signoff-8 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.8% (guard lane 46.8%), 52.9% (`make check-utilization`) | make-signoff-8 |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-8 |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | make-signoff-8 |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.42%, decode 0.35%; top 0.61% (estimates: each bank counts its Liberty power plus 3 mW) | make-signoff-8 |
+| Placed cells | about 124,000 | 139,396 on the routed levels (4 x 29,506 + 16,571 + 4,801, as `make check-slvt` counts them), spare cells included | make-signoff-8 |
+| Spare cells | every level's base layers | lane 360, decode 288, top 168 (`3_spares.rpt`) | make-signoff-8 |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | make-signoff-8 |
+| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | make-signoff-8 |
+| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | metal-only: 22 spares taken, 0 cells added, moved or removed, 90 nets rewired on V1-V4 and M2-M5; the guard lane gives SIGNOFF PASS (+37.1 ps, hold +11.1 ps) | make-signoff-8 |
+| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +17.2 ps setup at SS, +8.4 ps hold at FF; guard: flat +16.9 ps, +8.4 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | make-signoff-8 |
+
+Flat setup fell from +37.4 ps in release 1.1 to +17.2 ps: the top's 14
+spare flops join its free register tree and spread it over the core, which
+costs the `ts_cmd` inputs into the scoreboard that much
+(`runs/make-signoff-8.rst`, traced in run top-route-16). The top's hold at
+TT fell by 6.6 ps, within the 10 ps that the release allows.
+
 ## Using the repository
 
 The project needs these installed tools: `signoff` (the project's sign-off
