@@ -384,9 +384,13 @@ In the shift mode the tester gives ``scan_in`` and ``scan_out`` 2 ns of the
 10 ns cycle. In the sign-off modes ``scan_enable`` is static, held by case
 analysis, so its budget is never timed. The flow leaves the enable free, so
 that hold is repaired on the shift paths, and declares the enable's own paths
-false, since it switches only between shift cycles. Its buffer tree is held
-to the slew, capacitance and fanout limits. At 800 ps its paths, timed at the
-functional period, had taken most of the repair (runs grade-route-1 and -2).
+false at setup, since it switches only between shift cycles. Its buffer tree
+is held to the slew, capacitance and fanout limits. At 800 ps its paths, timed
+for setup at the functional period, had taken most of the repair (run
+grade-route-2). Their hold is repaired, since the enable changes at a clock
+edge in the shift mode. Declared false at hold as well, they reached the
+top's spare flops through two buffers and missed hold by 29.3 ps at SS in
+flat timing (run make-signoff-9).
 
 Hold margins
 ~~~~~~~~~~~~

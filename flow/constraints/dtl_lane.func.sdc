@@ -14,13 +14,13 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_enable]
 } else {
-  # The enable is constant in every sign-off mode and switches only between
-  # shift cycles of 10 ns, so the flow times none of its own paths. At 800 ps
-  # they took the repair: the decode partition's hold repair stuck on a spare
-  # flop's SE (run grade-route-1), and the lane's setup repair spent over a
-  # thousand moves on SE pins (run grade-route-2). Its tree is still held to
-  # the slew, capacitance and fanout limits.
-  set_false_path -from [get_ports scan_enable]
+  # The enable switches only between shift cycles of 10 ns, so its own paths
+  # are false at setup here, where the lane's setup repair spent over a
+  # thousand moves on SE pins at 800 ps (run grade-route-2). Their hold stays
+  # timed, since the enable changes at a clock edge in the shift mode: false
+  # at hold too, they missed by 29.3 ps at the top's spare flops in flat
+  # timing (run make-signoff-9).
+  set_false_path -setup -from [get_ports scan_enable]
 }
 
 # ORFS reads a copy of this file from its results folder, so the flow names the folder of the shared part
