@@ -565,8 +565,10 @@ Findings on release 1.2
        ``fill_data[5]`` at FF, -9.6 ps without derates.
      - medium
      - The shifts are measured without derates.
-     - the top's hold buffer count and flat hold at FF, before and after
-       (run record of release 2.0)
+     - the top's hold buffer count and flat hold at FF, before and after:
+       run make-signoff-9 has 434 on the two fill buses against 596, but
+       1,072 in all against 1,061, with 386 behind the top's own flops,
+       whose cause is open
    * - F2
      - The top's 14 spare flops joined its free register tree and spread it
        over the core: flat setup fell from +37.4 to +17.2 ps (runs
@@ -592,7 +594,7 @@ Findings on release 1.2
      - low
      - Every session reads the committed constraints after the extracted
        wires.
-     - the repair log of the release run
+     - the routed-top repair logs of run make-signoff-9
    * - F5
      - ``make signoff`` took 4 h 1 min, and the grade adds five release
        runs.
@@ -600,7 +602,8 @@ Findings on release 1.2
      - The base partitions' runs start with the top's layout and the guard
        lane's after its ECO, without holding the top's layout back, and the
        four top runs go on beside the project's checks.
-     - the release run's duration
+     - the release run's duration: 4 h 23 min for ten release runs in run
+       make-signoff-9, against 4 h 1 min for five in run make-signoff-8
 
 Findings on release 1.0
 -----------------------

@@ -447,3 +447,4 @@ Records
    grade-top-1
    grade-route-3
    grade-signoff-1
+   make-signoff-9

@@ -11,8 +11,8 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Routed top (run make-signoff-8), drawn from the routed top and partition
-databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
+*Routed top of the layout closed at 800 ps (run make-signoff-9), drawn from
+the routed top and partition databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
 
@@ -56,6 +56,44 @@ at 889 ps, typical corner), and the top counts each partition copy at its
 own run's figure. Release 1.0's figures are those of its record
 (`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
 
+**1,250 MHz grade (release 2.0), not signed off yet.** The product adds a
+faster speed grade from the same silicon: `core_clk` at 1,250 MHz (800 ps at
+SS) and `cfg_clk` at 1,600 ps, with the port delays kept in picoseconds.
+Every level is now built once, closed at 800 ps, and signed off under both
+grades' limits (`signoff/*_1250.toml` for the faster grade; "Perpignan-DTL
+specification", Speed grades). The first whole run of that layout, run
+make-signoff-9 from a fresh clone, gave SIGNOFF PASS in the release runs of
+both partitions and the guard lane in both grades, but the project's flat
+timing fails in both grades, so no release is named and release 1.2 stays
+the signed-off release. Its open items stand in `tb/pending`.
+
+| Figure, run make-signoff-9 | 1,125 MHz grade | 1,250 MHz grade |
+|---|---|---|
+| Setup at SS, lane / guard lane / decode (sign-off) | +81.8 / +80.3 / +68.4 ps | +37.8 / +32.5 / +4.3 ps |
+| Setup at SS, top (sign-off's timing group) | +113.4 ps | +24.4 ps |
+| Hold, top (sign-off's timing group) | +6.3 ps | the same layout |
+| Power on the workload, whole design | 178.17 mW (guard revision 178.19 mW; goal 188.0) | 197.81 mW (197.83 mW; goal 208.8) |
+| Hold at FF, lane / decode (sign-off) | +3.7 / +10.6 ps | the same layout |
+| Flat timing, func mode | +84.6 ps setup at SS, +3.7 ps hold at FF | -4.4 ps setup at SS (`axi_arready` into the decode partition's `arvalid` register), +3.7 ps hold at FF |
+| Flat timing, shift mode | -29.3 ps hold at SS, -4.2 ps at FF (`scan_enable` to the top's spare flops) | the same |
+| Power on the workload, lane / decode | 38.73 / 20.72 mW (goals 41.0 / 21.5) | 43.00 / 22.99 mW (goals 45.5 / 23.8) |
+| SLVT share, lane / decode / top | 5.5% / 6.5% / 13.1% | the same layout |
+
+Release 2.0 changes the RTL in two places, where the tile scheduler's and
+the read address ports left the least time at 800 ps. The top's scoreboard
+counts each accepted tile command one cycle late, from a register, and a
+queue entry's write enable is `ts_cmd_valid` gated by an entry select from
+registers, which the port does not see. The read master lowers `axi_arvalid`
+for a cycle after each address handshake and loads the next address in that
+cycle, so `axi_arready` reaches one register ("Perpignan-DTL interface",
+Reads). The depth read still returns in four cycles, and a plane-mask tile
+still fills in 32 cycles at eight pixels. It also adds AO22, NAND3, XNOR2
+and a tie-high cell to every spare cluster and two `cfg_clk` spare flops at
+the top, gives the top's spare flops clock leaves of their own, measures the
+partition views' earliest-arrival shift without derates, and reads the
+committed constraints in every routed-top repair session. The plan's "Speed
+grades" section gives the cause, fix and cost of each class of path.
+
 **Earlier releases.** Each release was signed off against the limits files
 of its own commit, and its run is repeated from that commit: `git clone`
 this repository, `git checkout` the commit, and run `make signoff` with an
@@ -69,8 +107,9 @@ the commit's limits files with today's, therefore fails, while every other
 item judges the commit's own limits. That repeat has not been run. Release
 1.1's limits files equal today's.
 
-**RTL freeze.** The base revision's RTL and bench are frozen at commit
-`d2018c9`. The guard revision's RTL and bench changes are patches in `eco/guard/`
+**RTL freeze.** The base revision's RTL and bench were frozen at commit
+`d2018c9`. The 1,250 MHz grade changes the RTL as above, and the bench is
+unchanged since commit `018b113`. The guard revision's RTL and bench changes are patches in `eco/guard/`
 that make applies to a copy.
 
 ## Targets and results
@@ -126,7 +165,7 @@ protocol models (`apt-get install rumur`).
 | `make final` | both partitions to GDS |
 | `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
-| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions and the project's own checks; about four hours, outside CI |
+| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions in both speed grades and the project's own checks; about four and a half hours (run make-signoff-9: 4 h 23 min), outside CI |
 | `make guard-sources` | copies of the RTL and the bench with the guard revision's patches (`eco/guard/`) applied |
 | `make lane-guard`, `make abstracts-guard` | the metal-only guard ECO on the routed base lane's spare cells (`eco/guard_eco.tcl`) with its report of changed layers, and the guard lane's views |
 | `make checks-guard` | the project's own checks on the guard revision |
