@@ -65,13 +65,16 @@ specification", Speed grades). The first whole run of that layout, run
 make-signoff-9 from a fresh clone, gave SIGNOFF PASS in the release runs of
 both partitions and the guard lane in both grades, but the project's flat
 timing fails in both grades, so no release is named and release 1.2 stays
-the signed-off release. Its open items stand in `tb/pending`.
+the signed-off release. Its open items stand in `tb/pending`. The flow now
+makes the scan enable's own paths false at setup alone, so that hold repair
+pads them again (commit `7c6e1ba`); no whole run has taken that change
+through every level yet.
 
 | Figure, run make-signoff-9 | 1,125 MHz grade | 1,250 MHz grade |
 |---|---|---|
 | Setup at SS, lane / guard lane / decode (sign-off) | +81.8 / +80.3 / +68.4 ps | +37.8 / +32.5 / +4.3 ps |
 | Setup at SS, top (sign-off's timing group) | +113.4 ps | +24.4 ps |
-| Hold, top (sign-off's timing group) | +6.3 ps | the same layout |
+| Hold, top (sign-off's timing group) | +10.1 / +11.2 / +6.3 ps at SS / TT / FF | the same layout |
 | Power on the workload, whole design | 178.17 mW (guard revision 178.19 mW; goal 188.0) | 197.81 mW (197.83 mW; goal 208.8) |
 | Hold at FF, lane / decode (sign-off) | +3.7 / +10.6 ps | the same layout |
 | Flat timing, func mode | +84.6 ps setup at SS, +3.7 ps hold at FF | -4.4 ps setup at SS (`axi_arready` into the decode partition's `arvalid` register), +3.7 ps hold at FF |
