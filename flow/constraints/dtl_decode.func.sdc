@@ -16,10 +16,9 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 } else {
   # The enable switches only between shift cycles of 10 ns, so its own paths
   # are false at setup here, where the lane's setup repair spent over a
-  # thousand moves on SE pins at 800 ps (run grade-route-2). Their hold stays
-  # timed, since the enable changes at a clock edge in the shift mode: false
-  # at hold too, they missed by 29.3 ps at the top's spare flops in flat
-  # timing (run make-signoff-9).
+  # thousand moves on SE pins at 800 ps (run grade-route-2); flat timing's
+  # shift mode times them at setup at 10 ns. Their hold stays timed, since
+  # the enable changes at a clock edge in the shift mode.
   set_false_path -setup -from [get_ports scan_enable]
 }
 

@@ -19,10 +19,9 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 } else {
   # The enable switches only between shift cycles of 10 ns, so its own paths
   # are false at setup here, where the lane's setup repair spent over a
-  # thousand moves on SE pins at 800 ps (run grade-route-2). Their hold stays
-  # timed, since the enable changes at a clock edge in the shift mode: false
-  # at hold too, they missed by 29.3 ps at the top's spare flops in flat
-  # timing (run make-signoff-9).
+  # thousand moves on SE pins at 800 ps (run grade-route-2); flat timing's
+  # shift mode times them at setup at 10 ns. Their hold stays timed, since
+  # the enable changes at a clock edge in the shift mode.
   set_false_path -setup -from [get_ports scan_enable]
 }
 
@@ -37,6 +36,6 @@ source $constraints/dtl_top.common.sdc
 port_budget core_clk {scan_in scan_out} 320 320
 
 # The scan enable crosses the die from the west edge to all five partitions,
-# which expect it 340 ps after the clock edge at their pins, so 100 ps are left
-# outside the die
+# which expect it 380 ps after the clock edge at their pins; 100 ps of that
+# are left outside the die
 port_budget core_clk {scan_enable} 100 0

@@ -183,6 +183,7 @@ module dtl_decode (
   logic [127:0]      read_data;
   logic [3:0][4:0]   first_written;
   logic [8:0]        rest_available;
+  logic [1:0]        ram_held;
 
   dtl_decode_stage u_stage (
     .clk(core_clk),
@@ -201,6 +202,7 @@ module dtl_decode (
     .rest_read(rest_release),
     .first_written(first_written),
     .rest_available(rest_available),
+    .ram_held(ram_held),
     .axi_rready(axi_rready)
   );
 
@@ -218,6 +220,7 @@ module dtl_decode (
     .plane_data(plane_data),
     .first_written(first_written),
     .rest_available(rest_available),
+    .ram_held(ram_held),
     .read_valid(read_valid),
     .read_row(read_row),
     .read_data(read_data),

@@ -17,6 +17,7 @@ module dtl_decode_fill
 
   input  logic [3:0][4:0]         first_written,
   input  logic [8:0]              rest_available,
+  input  logic [1:0]              ram_held,
   output logic                    read_valid,
   output logic [8:0]              read_row,
   input  logic [127:0]            read_data,
@@ -175,9 +176,10 @@ module dtl_decode_fill
   end
 
   // Read a row only once it has landed. Reads win the RAM port, so the read
-  // goes out in the next cycle.
+  // goes out in the next cycle, but never on the RAM of a buffered write,
+  // which would then wait a second cycle while the next beat arrives.
   assign row_ready = drain_rest ? rest_available != 9'd0 : first_written[drain_slot] > {1'b0, drain_index};
-  assign read_valid = drain_active & word_credit_ready & row_ready;
+  assign read_valid = drain_active & word_credit_ready & row_ready & ~ram_held[read_row[0]];
   assign read_row = drain_rest ? rest_row : {3'b000, drain_slot, drain_index};
   assign rest_read = read_valid & drain_rest;
   assign drain_end = read_valid & (drain_rest ? drain_remaining == 8'd1 : drain_index == 4'd15 & drain_remaining == 8'd0);

@@ -20,15 +20,19 @@ module dtl_decode_stage (
   input  logic                rest_read,
   output logic [3:0][4:0]     first_written,
   output logic [8:0]          rest_available,
+  output logic [1:0]          ram_held,
 
   output logic                axi_rready
 );
 
-  // write buffer, entry 0 is the head
-  logic [1:0]          buffer_valid;
-  logic [1:0][8:0]     buffer_row;
-  logic [1:0]          buffer_generation;
-  logic [1:0][127:0]   buffer_data;
+  // One-entry write buffer. A write that meets a read on its RAM waits here,
+  // and the fill distributor keeps its next read off the RAM of a waiting
+  // write (ram_held), so the waiting write lands in the next cycle and the
+  // buffer never needs a second entry. axi_rready stays high out of reset.
+  logic                buffer_valid;
+  logic [8:0]          buffer_row;
+  logic                buffer_generation;
+  logic [127:0]        buffer_data;
 
   // Hold the row of the next write in its own register, so that the address
   // pins see one 2:1 mux after a register.
@@ -39,73 +43,57 @@ module dtl_decode_stage (
   logic                read_data_ram;
   logic                rready_register;
 
-  // write the head, else the incoming beat
+  // write the buffered beat, else the incoming beat
   logic         candidate_valid;
   logic         candidate_generation;
   logic [127:0] candidate_data;
   logic [1:0]   ram_write;
   logic         written;
 
-  assign candidate_valid = buffer_valid[0] | write_valid;
-  assign candidate_generation = buffer_valid[0] ? buffer_generation[0] : write_generation;
-  assign candidate_data = buffer_valid[0] ? buffer_data[0] : write_data;
+  assign candidate_valid = buffer_valid | write_valid;
+  assign candidate_generation = buffer_valid ? buffer_generation : write_generation;
+  assign candidate_data = buffer_valid ? buffer_data : write_data;
 
   // let a read win its RAM
   assign ram_write[0] = candidate_valid & ~candidate_row[0] & ~read_select[0];
   assign ram_write[1] = candidate_valid & candidate_row[0] & ~read_select[1];
   assign written = |ram_write;
 
-  // update the buffer
-  logic       shift;
-  logic       take_behind;
+  // Update the buffer: the incoming beat waits behind a buffered beat that
+  // lands, or in place of an incoming beat that lost its RAM to a read.
   logic       take_incoming;
-  logic       behind_incoming;
-  logic [1:0] buffer_valid_next;
-  logic [8:0] head_row_next;
+  logic       buffer_valid_next;
+  logic [8:0] buffer_row_next;
 
-  assign shift = written & buffer_valid[0];
-  assign take_behind = shift & buffer_valid[1];
-  assign take_incoming = write_valid & (buffer_valid[0] ? shift & ~buffer_valid[1] : ~written);
-  assign behind_incoming = write_valid & buffer_valid[0] & (buffer_valid[1] ? shift : ~written);
-
-  assign buffer_valid_next[0] = take_behind | take_incoming | (buffer_valid[0] & ~shift);
-  assign buffer_valid_next[1] = behind_incoming | (buffer_valid[1] & ~shift);
-  assign head_row_next = take_behind ? buffer_row[1] : take_incoming ? write_row : buffer_row[0];
+  assign take_incoming = write_valid & (buffer_valid ? written : ~written);
+  assign buffer_valid_next = take_incoming | (buffer_valid & ~written);
+  assign buffer_row_next = take_incoming ? write_row : buffer_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_valid <= 2'b00;
+      buffer_valid <= 1'b0;
     end else begin
       buffer_valid <= buffer_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_behind) begin
-      buffer_row[0] <= buffer_row[1];
-      buffer_generation[0] <= buffer_generation[1];
-      buffer_data[0] <= buffer_data[1];
-    end else if (take_incoming) begin
-      buffer_row[0] <= write_row;
-      buffer_generation[0] <= write_generation;
-      buffer_data[0] <= write_data;
+    if (take_incoming) begin
+      buffer_row <= write_row;
+      buffer_generation <= write_generation;
+      buffer_data <= write_data;
     end
-    if (behind_incoming) begin
-      buffer_row[1] <= write_row;
-      buffer_generation[1] <= write_generation;
-      buffer_data[1] <= write_data;
-    end
-    candidate_row <= buffer_valid_next[0] ? head_row_next : write_row_next;
+    candidate_row <= buffer_valid_next ? buffer_row_next : write_row_next;
   end
 
-  // Drop axi_rready one cycle early. The ready is a register and a beat may
-  // already be in the input register, so a nonempty buffer with ready high
-  // could take two more beats before the drop is seen.
+  // the RAM that a buffered write takes in the next cycle
+  assign ram_held = {buffer_valid_next & buffer_row_next[0], buffer_valid_next & ~buffer_row_next[0]};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rready_register <= 1'b0;
     end else begin
-      rready_register <= ~buffer_valid_next[0] | (~buffer_valid_next[1] & ~axi_rready);
+      rready_register <= 1'b1;
     end
   end
 
@@ -201,9 +189,9 @@ module dtl_decode_stage (
   // check the buffer and the read order
   always @(posedge clk) begin
     if (checks_armed && !reset) begin
-      assert (!(write_valid && buffer_valid == 2'b11 && !written))
-        else $error("dtl_decode_stage: write buffer overflow");
-      assert (!candidate_valid || candidate_row == (buffer_valid[0] ? buffer_row[0] : write_row))
+      assert (!(buffer_valid && !written))
+        else $error("dtl_decode_stage: a read took the RAM of the buffered write");
+      assert (!candidate_valid || candidate_row == (buffer_valid ? buffer_row : write_row))
         else $error("dtl_decode_stage: write row register out of step");
       assert (!(rest_read && rest_available == 9'd0))
         else $error("dtl_decode_stage: rest row read before it was written");
