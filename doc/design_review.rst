@@ -219,13 +219,12 @@ Third review: SRAM clock gates
        both hold ``scan_enable`` constant, so the change from shift to
        capture is timed only in the flow.
      - low
-     - As for every clock gate of release 1.0, the flow times the func
-       constraints with ``scan_enable`` free and its 380 ps budget, which
-       includes the test enable pins of all gates, and its final report
-       reads them.
-     - the flow's timing with ``scan_enable`` free after routing
-       (run partitions-route-5); no sign-off mode times them, which stays a
-       limit of the sign-off modes
+     - The flow times hold on the enable's paths to every test enable pin and
+       declares them false at setup. Flat timing's shift mode leaves
+       ``scan_enable`` free and times those paths at setup and hold at the
+       10 ns shift clock, with the enable's 2 ns scan budget.
+     - flat timing's shift mode at SS and FF in every ``make signoff``; no
+       sign-off mode times them, which stays a limit of the sign-off modes
    * - G5
      - A depth/stencil read and a loader write in one bank and cycle now
        take their edges from two gates, so the read-before-write order at

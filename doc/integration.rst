@@ -71,7 +71,9 @@ Reset the block in this order:
 1. Start ``core_clk``, and keep it running while either reset is low.
 2. Assert ``core_rst_n`` for at least four ``core_clk`` cycles. Reset your
    AXI4 read fabric with it, because outstanding reads cannot be cancelled,
-   and reset your AXI4-Lite master, because a transfer in progress is lost.
+   your depth/stencil unit, because reads accepted from the cycle in which
+   the reset is sampled get no response, and your AXI4-Lite master, because
+   a transfer in progress is lost.
    You need not assert ``cfg_rst_n`` as well, since the core reset covers the
    configuration.
 3. Release ``core_rst_n``. Release is not given to the cycle, so wait for
@@ -79,7 +81,9 @@ Reset the block in this order:
    AXI4-Lite master to ``cfg_phase``.
 
 Assert ``cfg_rst_n`` alone to return the configuration to its reset values
-without disturbing loads in progress. The cycles in which each output falls
+without disturbing loads in progress. The AXI4-Lite master must be reset
+whenever either reset is asserted, because a transfer in progress on ``cfg_``
+is lost. The cycles in which each output falls
 quiet are listed in "Perpignan-DTL specification", Resets.
 
 Ports and pins

@@ -94,6 +94,8 @@ Tile scheduler
      - 4
      - bit s is high while slot s holds a complete tile
 
+A command that is not accepted may be changed or withdrawn.
+
 AXI4 read master
 ~~~~~~~~~~~~~~~~
 
@@ -146,6 +148,7 @@ all reads. These are not ports. ``axi_araddr`` and ``axi_arlen`` hold while
 ``axi_arvalid`` is high and ``axi_arready`` is low. ``axi_arvalid`` is low for
 at least one cycle after every address handshake, so addresses go out at most
 every second cycle. Release 1.2 could issue one in every cycle.
+``axi_rready`` is high in every cycle out of reset.
 
 Depth/stencil
 ~~~~~~~~~~~~~
@@ -280,9 +283,9 @@ AXI4-Lite slave
 The slave takes a write address and write data independently, each into a
 one-entry buffer (``cfg_awready`` and ``cfg_wready`` are high while their
 buffer is empty). At the first ``cfg_clk`` edge at which both buffers are full
-and no write response is waiting, the write is performed and ``cfg_bvalid``
-rises. So a write whose address and data are taken at one edge gets its
-response from the next edge on. A read address is taken when no read response
+and ``cfg_bvalid`` is low, the write is performed and ``cfg_bvalid`` rises.
+So a write whose address and data are taken at one edge gets its response
+from the next edge on. A read address is taken when no read response
 is waiting (``cfg_arready``), and ``cfg_rvalid`` rises at the same edge, with
 the data read at that edge.
 
@@ -335,7 +338,9 @@ of 4 gets SLVERR, as does a write to a read-only register. Failed accesses
 change nothing, and failed reads return 0.
 
 STATUS, ERROR and TILES are kept in the ``core_clk`` domain and read from the
-``cfg_clk`` domain without synchronizers (the clocks are related). A
+``cfg_clk`` domain without synchronizers (the clocks are related). A read
+returns their values in the ``core_clk`` cycle that ends at its ``cfg_clk``
+edge, and a tile counts in them from the cycle of its ``ts_done_valid``. A
 ``core_rst_n`` clears them. A ``cfg_rst_n`` alone does not.
 
 Where requests meet
@@ -372,7 +377,10 @@ Where requests meet
      - Reported on ``ts_done_*`` in successive cycles, lower slot first.
    * - configuration write while tiles are in flight
      - Tiles in flight are not affected. CTRL.ENABLE = 0 holds only commands
-       that have not yet been dispatched.
+       that have not yet been dispatched. A CTRL write takes effect in the
+       ``core_clk`` cycle after the ``cfg_clk`` edge that performs it, and a
+       command can dispatch at the earliest in the cycle after its
+       acceptance.
    * - write to ERROR in the cycle where an error sets a bit
      - The bit stays set.
    * - register read and write in the same ``cfg_clk`` cycle

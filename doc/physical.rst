@@ -285,7 +285,7 @@ Setup is timed at the slow corner (SS) and hold at both corners. In the func
 mode, sign-off holds ``scan_enable`` low by case analysis, and the shift mode
 holds it high. The flow reads the func SDC with ``scan_enable`` left free
 (``SCAN_ENABLE_FREE`` in the level's config), so that it also times and repairs
-hold on the shift paths. No path is declared false.
+hold on the shift paths.
 
 Budgets
 ~~~~~~~
@@ -388,9 +388,8 @@ false at setup, since it switches only between shift cycles. Its buffer tree
 is held to the slew, capacitance and fanout limits. At 800 ps its paths, timed
 for setup at the functional period, had taken most of the repair (run
 grade-route-2). Their hold is repaired, since the enable changes at a clock
-edge in the shift mode. Declared false at hold as well, they reached the
-top's spare flops through two buffers and missed hold by 29.3 ps at SS in
-flat timing (run make-signoff-9).
+edge in the shift mode, and flat timing's shift mode times them at setup at
+the 10 ns shift clock.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1568,7 +1567,7 @@ Every budget counts from ``at_mean_arrival`` of its clock, and every ``-min``
 is 0. The functional budgets are the locked ones, and they are kept in the
 shift mode so that every port stays constrained. The scan budgets are the
 top's own. The scan enable crosses the die from the west edge to all five
-partitions, which expect it 340 ps after the clock edge at their pins, so it
+partitions, which expect it 380 ps after the clock edge at their pins, so it
 keeps only 100 ps outside the die. In both sign-off modes it is held by case
 analysis, so its budget counts only in the flow.
 
@@ -1580,6 +1579,12 @@ analysis, so its budget counts only in the flow.
    * - ``set_case_analysis 0`` on ``scan_enable`` (func), 1 (shift)
      - the sign-off mode. The flow leaves it free (``SCAN_ENABLE_FREE``), so
        that it repairs hold on the shift paths too
+   * - ``set_false_path -setup -from [get_ports scan_enable]``, in the flow
+       only (``SCAN_ENABLE_FREE``), at every level
+     - the enable switches only between shift cycles of 10 ns, and its paths
+       timed at the functional period took most of the lane's setup repair at
+       800 ps; flat timing's shift mode times them at setup, and their hold
+       stays timed and repaired
    * - ``set_case_analysis 0`` on ``axi_araddr[3:0]``
      - the read address is 16-byte aligned, and the decode partition ties
        these bits, which would otherwise be unconstrained endpoints

@@ -76,8 +76,9 @@ Tile record
 
 A tile record starts on a 16-byte boundary in memory and consists of a 64-byte
 header and a payload. The record address on ``ts_cmd_addr`` is in units of 16
-bytes (byte address ``{ts_cmd_addr, 4'b0}``). A beat is 128 bits, and byte
-``b`` of a beat is bits ``[8b+7:8b]``.
+bytes (byte address ``{ts_cmd_addr, 4'b0}``). A record must lie below
+address 2^32. A beat is 128 bits, and byte ``b`` of a beat is bits
+``[8b+7:8b]``.
 
 Header
 ~~~~~~
@@ -339,8 +340,10 @@ slot.
 
 Once a tile's header is parsed and is not malformed, the rest of its payload
 (payload beats 16 and up, at byte offset 320 of the record) is read in bursts
-of at most 256 beats, none of which crosses a 4 KB boundary. All rest bursts
-of a tile are issued together, ahead of any later first read. Every burst has
+of at most 256 beats, none of which crosses a 4 KB boundary. A rest goes out
+once its header is parsed and the staging store's queue has room for it,
+ahead of any first read not yet issued, and its bursts go out back to back.
+While it waits for room, first reads of later tiles can go out. Every burst has
 ``ARSIZE`` of 16 bytes and an incrementing address, and all use one ID, so
 data returns in request order.
 
@@ -369,8 +372,11 @@ only when the queue has room for all of its beats. The header is kept in
 registers, one set for each slot, and never enters the store.
 
 Each SRAM has one port. When a write and a read need the same SRAM in one
-cycle, the read goes first and the write waits in a two-entry write buffer.
-``axi_rready`` falls when that buffer is full.
+cycle, the read goes first and the write waits in a one-entry write buffer.
+The fill distributor issues no read to the SRAM of a buffered write, so that
+write lands in the next cycle, while the next beat takes the buffer. The store
+therefore takes a beat in every cycle, and ``axi_rready`` is high in every
+cycle out of reset.
 
 Fill links
 ~~~~~~~~~~
@@ -636,8 +642,10 @@ counted from the cycle at whose end ``cfg_rst_n`` is first sampled low.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 Outstanding AXI4 reads cannot be cancelled, so the AXI4 fabric must be reset
-together with ``core_rst_n``. The AXI4-Lite master must be reset whenever
-``core_rst_n`` is asserted, because a transfer in progress is lost, and it must
+together with ``core_rst_n``. Depth/stencil reads accepted in cycle ``c`` or
+later get no response, so the depth/stencil unit must also be reset with
+``core_rst_n``. The AXI4-Lite master must be reset whenever either reset is
+asserted, because a transfer in progress on ``cfg_`` is lost, and it must
 realign to ``cfg_phase`` before its first access afterwards.
 
 Modes and scan
@@ -705,5 +713,7 @@ a cycle, and with no depth/stencil traffic, back-to-back plane-mask tiles
 complete every ``256 / LANE_PIXELS`` cycles plus at most one, so
 ``plane_tile_cycles x LANE_PIXELS`` is at most 264. Residual and raw tiles
 complete at the rate of the read port: each record's beats, its four header
-beats included, arrive at one a cycle. A depth/stencil read returns in 4
-cycles, within the limit of 5.
+beats included, arrive at one a cycle. In steady state, back-to-back tiles of
+one format therefore complete every 68 cycles for residual 8-bit, 132 for
+residual 16-bit and 260 for raw records. A
+depth/stencil read returns in 4 cycles, within the limit of 5.
