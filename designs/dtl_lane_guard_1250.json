@@ -45,7 +45,7 @@
       "+test=formats",
       "+test=raw_back_to_back",
       "+test=ds_saturate,guard_saturate,arbiter_base_write",
-      "+test=residual_rate",
+      "+test=residual_rate,stream_rate",
       "+test=boundary",
       "+test=errors",
       "+test=core_reset,guard_reset",

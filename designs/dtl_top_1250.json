@@ -51,7 +51,7 @@
       "+test=formats",
       "+test=raw_back_to_back",
       "+test=ds_saturate",
-      "+test=residual_rate",
+      "+test=residual_rate,stream_rate",
       "+test=boundary",
       "+test=errors",
       "+test=core_reset",

@@ -160,9 +160,10 @@ Second review
      - With consecutive rows in one SRAM, draining one residual-16 tile while
        the next arrives needs 256 accesses through one port.
      - high
-     - Rows alternate between the two SRAMs, with a two-entry write buffer for
-       collisions.
-     - bench run ``residual_rate``
+     - Rows alternate between the two SRAMs. A write that meets a read waits
+       one cycle in a one-entry buffer, and no read goes to the SRAM of a
+       buffered write.
+     - bench runs ``residual_rate`` and ``stream_rate``
    * - S6
      - The staging SRAMs were turned by 90 degrees, which a FinFET process
        cannot build.

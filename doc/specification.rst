@@ -458,7 +458,7 @@ the pending write, both registers.
      - one set per slot, loaded beat by beat behind clock gates; the
        malformed check is registered one cycle after the control beat
    * - staging store
-     - the read request one cycle ahead of the SRAMs, a two-entry write
+     - the read request one cycle ahead of the SRAMs, a one-entry write
        buffer, and the row counts that keep the drain behind the writes
    * - fill distributor
      - plane transfers, the payload read, ``fill_data`` and the credit
@@ -713,7 +713,8 @@ a cycle, and with no depth/stencil traffic, back-to-back plane-mask tiles
 complete every ``256 / LANE_PIXELS`` cycles plus at most one, so
 ``plane_tile_cycles x LANE_PIXELS`` is at most 264. Residual and raw tiles
 complete at the rate of the read port: each record's beats, its four header
-beats included, arrive at one a cycle. In steady state, back-to-back tiles of
-one format therefore complete every 68 cycles for residual 8-bit, 132 for
-residual 16-bit and 260 for raw records. A
+beats included, arrive at one a cycle. In steady state, back-to-back records
+of one format therefore take 68 cycles each at the read port for residual
+8-bit, 132 for residual 16-bit and 260 for raw, and their tiles complete at
+the same mean period. A
 depth/stencil read returns in 4 cycles, within the limit of 5.

@@ -40,7 +40,9 @@ models of its neighbours:
        ``cfg_phase``
 
 Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
-runs are selected with ``+test=NAME``:
+tests are selected with ``+test=NAME``, or several in one run with
+``+test=NAME,NAME``, since sign-off allows twelve runs (``stream_rate`` rides
+in the run of ``residual_rate``):
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +57,22 @@ runs are selected with ``+test=NAME``:
      - every format and plane count, codes that select missing planes, depths
        that clamp at 0 and at 32'hFFFFFFFF, and TILES read throughout
    * - ``raw_back_to_back``
-     - raw tiles back to back, every pixel, and the completion interval
-       against 260 cycles
+     - 44 raw tiles back to back, every pixel, the completion interval within
+       2% of 260 cycles, and from tile 24 on no beat held by ``axi_rready``,
+       260 cycles a record at the read port and a mean completion period
+       within half a cycle of 260
    * - ``ds_saturate``
      - a depth/stencil write to lane 0 every cycle while residual and raw
        tiles load into other slots; no fill word is lost
    * - ``residual_rate``
-     - residual 8-bit tiles back to back at the read port's rate
+     - 40 residual 8-bit tiles back to back: at least 0.9 payload beats a
+       cycle, and from tile 12 on no beat held by ``axi_rready``, 68 cycles a
+       record at the read port and a mean completion period within half a
+       cycle of 68
+   * - ``stream_rate``
+     - on the memory of the throughput figures, 40 residual 8-bit, 40 residual
+       16-bit and 30 raw tiles back to back, each format held as in
+       ``residual_rate`` from its 12th tile on (68, 132 and 260 cycles)
    * - ``boundary``
      - records at every 16-byte offset of the last 320 bytes of a 4 KB page,
        and raw records whose rest crosses a page
@@ -85,7 +96,7 @@ runs are selected with ``+test=NAME``:
      - read latency, read after write, every mask on every quad of every slot,
        and reads on all four lanes every cycle
 
-All twelve runs take about 0.4 s of simulation together at RTL.
+All twelve runs take about 1.6 s of simulation together at RTL.
 
 Review findings covered
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -686,6 +686,112 @@ module dtl_tb;
     reg_check(REG_TILES, {16'b0, 16'(model.tiles_done)});
   endtask
 
+  // Streams
+
+  // Figures of a stream window: the record's beats, the cycles from the last
+  // beat of its first tile to that of its last, held beats and cycles with
+  // no beat due in them, and the advance of the port position and of the
+  // completions over the window
+  typedef struct {
+    int first;
+    int last;
+    int beats;
+    longint cycles;
+    int held;
+    int empty;
+    longint port_cycles;
+    longint done_cycles;
+  } stream_rate_t;
+
+  // records of a stream in command order, with the cycle of each record's
+  // last beat and the beats of later records taken by then
+  dtl_tile_record stream [$];
+  longint stream_last_beat [$];
+  int stream_ahead [$];
+  int stream_first_done;
+
+  task automatic start_stream();
+    wait_quiet();
+    stream.delete();
+    stream_last_beat.delete();
+    stream_ahead.delete();
+    stream_first_done = scheduler.done_count;
+  endtask
+
+  task automatic stream_load(int slot, dtl_tile_record record);
+    load(slot, record);
+    stream.push_back(record);
+  endtask
+
+  // Wait until the stream has drained, noting each record's last beat, which
+  // was taken at the edge that ended the previous cycle
+  task automatic wait_stream();
+    int next;
+    int ahead;
+    while (!scheduler.idle() || !ds_idle()) begin
+      @(cycle_event);
+      next = stream_last_beat.size();
+      if (next < stream.size() && memory.delivered[stream[next].id] == stream[next].extent()) begin
+        ahead = 0;
+        for (int n = next + 1; n < stream.size(); n++)
+          ahead += memory.delivered[stream[n].id];
+        stream_last_beat.push_back(cycle - 1);
+        stream_ahead.push_back(ahead);
+      end
+    end
+  endtask
+
+  // Measure the tiles after the first of the window up to the last. First
+  // reads run ahead of the rests, so a record's last beat moves with the
+  // first reads of later records taken before it. Less those beats, it gives
+  // the record's position at the port, which advances by exactly the
+  // record's beats when every cycle carries a beat, and by one more for each
+  // cycle without.
+  function automatic stream_rate_t measure_stream(int first, int last);
+    stream_rate_t rate;
+    rate.first = first;
+    rate.last = last;
+    rate.beats = stream[last].extent();
+    rate.cycles = stream_last_beat[last] - stream_last_beat[first];
+    rate.held = dtl_axi_memory::count_between(memory.held_cycles, stream_last_beat[first], stream_last_beat[last]);
+    rate.empty = dtl_axi_memory::count_between(memory.empty_cycles, stream_last_beat[first], stream_last_beat[last]);
+    rate.port_cycles = (stream_last_beat[last] - stream_ahead[last]) - (stream_last_beat[first] - stream_ahead[first]);
+    rate.done_cycles = scheduler.done_cycles[stream_first_done + last] - scheduler.done_cycles[stream_first_done + first];
+    return rate;
+  endfunction
+
+  task automatic note_stream_rate(string name, stream_rate_t rate);
+    int tiles;
+    tiles = rate.last - rate.first;
+    dtl_bench_log::note($sformatf("%s tiles %0d to %0d of the stream: %0d held beats, %0d cycles with no beat due, %0.3f beats a cycle",
+                                  name, rate.first, rate.last, rate.held, rate.empty,
+                                  real'(rate.cycles - rate.held - rate.empty) / real'(rate.cycles)));
+    dtl_bench_log::note($sformatf("%s tile period %0.3f cycles between completions, %0.3f at the read port, for %0d beats a record",
+                                  name, real'(rate.done_cycles) / real'(tiles), real'(rate.port_cycles) / real'(tiles),
+                                  rate.beats));
+  endtask
+
+  // Hold a window to the read port's rate: no beat waits on axi_rready, every
+  // cycle carries a beat, and the tiles complete as fast as they arrive
+  task automatic check_stream_rate(string name, stream_rate_t rate);
+    int tiles;
+    longint error;
+    tiles = rate.last - rate.first;
+    foreach (memory.held_cycles[n])
+      if (memory.held_cycles[n] > stream_last_beat[rate.first] && memory.held_cycles[n] <= stream_last_beat[rate.last])
+        dtl_bench_log::fail($sformatf("%s tiles: axi_rready low under a beat in cycle %0d, %0d such cycles in steady state",
+                                      name, memory.held_cycles[n], rate.held));
+    if (rate.port_cycles != longint'(tiles * rate.beats))
+      dtl_bench_log::fail($sformatf("%s records take %0d cycles at the read port over %0d tiles, expected %0d",
+                                    name, rate.port_cycles, tiles, tiles * rate.beats));
+
+    // Hold the mean to half a cycle, since first reads running ahead of the rests make single completions uneven.
+    error = rate.done_cycles - longint'(tiles * rate.beats);
+    if (2 * (error < 0 ? -error : error) >= tiles)
+      dtl_bench_log::fail($sformatf("%s tiles complete every %0.3f cycles over %0d tiles, expected %0d",
+                                    name, real'(rate.done_cycles) / real'(tiles), tiles, rate.beats));
+  endtask
+
   // Runs
 
   // Measure sustained plane-mask throughput and print the figures
@@ -806,14 +912,16 @@ module dtl_tb;
     int first;
     real interval;
     real beats;
+    stream_rate_t steady;
 
-    tiles = 6;
-    watchdog_cycles = 4000;
+    tiles = 44;
+    watchdog_cycles = 14000;
     dtl_bench_log::note($sformatf("phase 1: %0d raw tiles back to back, each read back", tiles));
+    start_stream();
     first = scheduler.done_count;
     for (int n = 0; n < tiles; n++)
-      load(n % 4, new_record(FORMAT_RAW, 0, n % 2 == 0 ? dtl_tile_record::STYLE_RANDOM : dtl_tile_record::STYLE_CORNER));
-    wait_quiet();
+      stream_load(n % 4, new_record(FORMAT_RAW, 0, n % 2 == 0 ? dtl_tile_record::STYLE_RANDOM : dtl_tile_record::STYLE_CORNER));
+    wait_stream();
 
     // Skip the first completion, which waits for the first header. Every
     // record then takes one cycle a beat, within 2% for the read-ahead.
@@ -823,6 +931,15 @@ module dtl_tb;
     dtl_bench_log::note($sformatf("raw tiles completed every %0.1f cycles, %0.0f beats a record", interval, beats));
     if (interval > 1.02 * beats || interval < 0.98 * beats)
       dtl_bench_log::fail($sformatf("raw tiles complete every %0.1f cycles, expected %0.0f within 2%%", interval, beats));
+
+    // Hold the steady state to the read port's rate. The read-backs use only
+    // the banks' read ports, which the loader never uses, so they leave the
+    // rate alone. The drain gains only a few cycles a tile on the lag that
+    // the first reads build up at the start, so the first 24 tiles and the
+    // last two, which no later reads follow, are left out.
+    steady = measure_stream(24, tiles - 3);
+    note_stream_rate("raw", steady);
+    check_stream_rate("raw", steady);
     check_idle_registers();
   endtask
 
@@ -885,16 +1002,18 @@ module dtl_tb;
     longint start;
     longint stop;
     real rate;
+    stream_rate_t steady;
 
-    tiles = 20;
-    watchdog_cycles = 3000;
+    tiles = 40;
+    watchdog_cycles = 5000;
     scheduler.wait_for_slot = 1'b0;
     auto_readback = 1'b0;
     dtl_bench_log::note($sformatf("phase 1: %0d residual 8-bit tiles back to back", tiles));
+    start_stream();
     first = scheduler.done_count;
     for (int n = 0; n < tiles; n++)
-      load(n % 4, random_record(FORMAT_RESIDUAL8));
-    wait_quiet();
+      stream_load(n % 4, random_record(FORMAT_RESIDUAL8));
+    wait_stream();
 
     // Count the payload beats taken between the completions of tiles 3 and
     // 13, while later commands still keep the read master busy.
@@ -909,6 +1028,60 @@ module dtl_tb;
                                   memory.longest_rest_wait()));
     if (rate < 0.9)
       dtl_bench_log::fail($sformatf("payload rate %0.3f beats per cycle, below 0.9", rate));
+
+    // Hold the steady state to the read port's rate, leaving out three
+    // rounds of the slots while the drain catches up with the port, and the
+    // last two tiles, which no later reads follow.
+    steady = measure_stream(12, tiles - 3);
+    note_stream_rate("residual 8-bit", steady);
+    check_stream_rate("residual 8-bit", steady);
+
+    dtl_bench_log::note("phase 2: final contents of all four slots");
+    check_slots(4'hF);
+    check_idle_registers();
+  endtask
+
+  // Stream residual 8-bit, residual 16-bit and raw tiles back to back, slots
+  // in turn, and hold each format to the read port's rate
+  task automatic run_stream_rate();
+    bit [1:0] formats [3];
+    int counts [3];
+    string names [3];
+    stream_rate_t steady [3];
+    int start;
+
+    formats = '{FORMAT_RESIDUAL8, FORMAT_RESIDUAL16, FORMAT_RAW};
+    counts = '{40, 40, 30};
+    names = '{"residual 8-bit", "residual 16-bit", "raw"};
+    watchdog_cycles = cycle + 18000;
+
+    // memory of the throughput figures, no depth/stencil traffic
+    memory.latency = 32;
+    memory.rvalid_gap_percent = 0;
+    memory.arready_drop_percent = 0;
+    scheduler.wait_for_slot = 1'b0;
+    auto_readback = 1'b0;
+    reg_write(REG_CTRL, 32'h1);
+
+    dtl_bench_log::note($sformatf("phase 1: %0d residual 8-bit, %0d residual 16-bit and %0d raw tiles back to back",
+                                  counts[0], counts[1], counts[2]));
+    start_stream();
+    foreach (formats[f])
+      for (int n = 0; n < counts[f]; n++)
+        stream_load(stream.size() % 4, random_record(formats[f]));
+    wait_stream();
+
+    // Leave out three rounds of the slots at the start of each format, while
+    // the drain settles after the change, and its last two tiles. Print every
+    // format before judging any.
+    start = 0;
+    foreach (formats[f]) begin
+      steady[f] = measure_stream(start + 12, start + counts[f] - 3);
+      note_stream_rate(names[f], steady[f]);
+      start += counts[f];
+    end
+    foreach (formats[f])
+      check_stream_rate(names[f], steady[f]);
 
     dtl_bench_log::note("phase 2: final contents of all four slots");
     check_slots(4'hF);
@@ -1674,31 +1847,52 @@ module dtl_tb;
 
   // Run selection
 
+  // Several tests can share a run, named with commas, since sign-off allows
+  // twelve runs. The first one starts from the power-up reset, and the
+  // others follow once all is quiet. Most tests set their watchdogs from the
+  // start of the run, so only those that set them from their own start can
+  // follow another.
   initial begin : run
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    dtl_bench_log::run_name = test;
+    string list;
+    string tests [$];
+    int start;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    start = 0;
+    for (int n = 0; n <= list.len(); n++)
+      if (n == list.len() || list[n] == ",") begin
+        tests.push_back(list.substr(start, n - 1));
+        start = n + 1;
+      end
+    dtl_bench_log::run_name = tests[0];
 
     // wait for the power-up reset
     wait_core_up();
     dtl_bench_log::note("out of reset");
 
-    case (test)
-      "workload": run_workload();
-      "formats": run_formats();
-      "raw_back_to_back": run_raw_back_to_back();
-      "ds_saturate": run_ds_saturate();
-      "residual_rate": run_residual_rate();
-      "boundary": run_boundary();
-      "errors": run_errors();
-      "core_reset": run_core_reset();
-      "cfg_reset": run_cfg_reset();
-      "registers": run_registers();
-      "slots": run_slots();
-      "ds_port": run_ds_port();
-      default: dtl_bench_log::fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[n]) begin
+      dtl_bench_log::run_name = tests[n];
+      if (n > 0) begin
+        wait_quiet();
+        dtl_bench_log::note("next test of the run");
+      end
+      case (tests[n])
+        "workload": run_workload();
+        "formats": run_formats();
+        "raw_back_to_back": run_raw_back_to_back();
+        "ds_saturate": run_ds_saturate();
+        "residual_rate": run_residual_rate();
+        "stream_rate": run_stream_rate();
+        "boundary": run_boundary();
+        "errors": run_errors();
+        "core_reset": run_core_reset();
+        "cfg_reset": run_cfg_reset();
+        "registers": run_registers();
+        "slots": run_slots();
+        "ds_port": run_ds_port();
+        default: dtl_bench_log::fail($sformatf("unknown test %s", tests[n]));
+      endcase
+    end
 
     // wait until nothing is left in flight
     wait_quiet();

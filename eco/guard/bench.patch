@@ -146,7 +146,7 @@ diff -ruN a/tb/dtl_ref_model.sv b/tb/dtl_ref_model.sv
 diff -ruN a/tb/dtl_tb.sv b/tb/dtl_tb.sv
 --- a/tb/dtl_tb.sv
 +++ b/tb/dtl_tb.sv
-@@ -1672,33 +1672,531 @@
+@@ -1845,6 +1845,479 @@
      check_idle_registers();
    endtask
  
@@ -625,75 +625,17 @@ diff -ruN a/tb/dtl_tb.sv b/tb/dtl_tb.sv
 +
    // Run selection
  
-+  // Several tests can share a run, named with commas. The first one starts
-+  // from the power-up reset, and the others follow once all is quiet. The
-+  // base tests set their watchdogs from the start of the run, so only the
-+  // first of a run can be one of them.
-   initial begin : run
--    string test;
--    if (!$value$plusargs("test=%s", test))
--      test = "workload";
--    dtl_bench_log::run_name = test;
-+    string list;
-+    string tests [$];
-+    int start;
-+    if (!$value$plusargs("test=%s", list))
-+      list = "workload";
-+    start = 0;
-+    for (int n = 0; n <= list.len(); n++)
-+      if (n == list.len() || list[n] == ",") begin
-+        tests.push_back(list.substr(start, n - 1));
-+        start = n + 1;
-+      end
-+    dtl_bench_log::run_name = tests[0];
- 
-     // wait for the power-up reset
-     wait_core_up();
-     dtl_bench_log::note("out of reset");
- 
--    case (test)
--      "workload": run_workload();
--      "formats": run_formats();
--      "raw_back_to_back": run_raw_back_to_back();
--      "ds_saturate": run_ds_saturate();
--      "residual_rate": run_residual_rate();
--      "boundary": run_boundary();
--      "errors": run_errors();
--      "core_reset": run_core_reset();
--      "cfg_reset": run_cfg_reset();
--      "registers": run_registers();
--      "slots": run_slots();
--      "ds_port": run_ds_port();
--      default: dtl_bench_log::fail($sformatf("unknown test %s", test));
--    endcase
-+    foreach (tests[n]) begin
-+      dtl_bench_log::run_name = tests[n];
-+      if (n > 0) begin
-+        wait_quiet();
-+        dtl_bench_log::note("next test of the run");
-+      end
-+      case (tests[n])
-+        "workload": run_workload();
-+        "formats": run_formats();
-+        "raw_back_to_back": run_raw_back_to_back();
-+        "ds_saturate": run_ds_saturate();
-+        "residual_rate": run_residual_rate();
-+        "boundary": run_boundary();
-+        "errors": run_errors();
-+        "core_reset": run_core_reset();
-+        "cfg_reset": run_cfg_reset();
-+        "registers": run_registers();
-+        "slots": run_slots();
-+        "ds_port": run_ds_port();
+   // Several tests can share a run, named with commas, since sign-off allows
+@@ -1890,6 +2363,12 @@
+         "registers": run_registers();
+         "slots": run_slots();
+         "ds_port": run_ds_port();
 +        "guard_four": run_guard_four();
 +        "guard_three": run_guard_three();
 +        "guard_reset": run_guard_reset();
 +        "guard_saturate": run_guard_saturate();
 +        "arbiter_base_write": run_arbiter_base_write();
 +        "arbiter_guard_short": run_arbiter_guard_short();
-+        default: dtl_bench_log::fail($sformatf("unknown test %s", tests[n]));
-+      endcase
-+    end
- 
-     // wait until nothing is left in flight
-     wait_quiet();
+         default: dtl_bench_log::fail($sformatf("unknown test %s", tests[n]));
+       endcase
+     end
