@@ -2,33 +2,33 @@ name,figure,value
 dtl_decode,bench_ds_read_latency,4
 dtl_decode,bench_lane_pixels,8
 dtl_decode,bench_plane_tile_cycles,32
-dtl_decode,cell_area_um2,2245.66
+dtl_decode,cell_area_um2,2124.45
 dtl_decode,core_area_um2,9611.95
 dtl_decode,die_area_um2,10045
 dtl_decode,excepted_endpoints,0
 dtl_decode,exceptions,2
-dtl_decode,hold_slack_ns,0.010608
+dtl_decode,hold_slack_ns,0.007692
 dtl_decode,period_ns,0.889
-dtl_decode,power_mw,20.7157
-dtl_decode,setup_slack_ns,0.068385
-dtl_decode,synth_cells,12085
-dtl_decode,timed_endpoints,12480
-dtl_decode,wire_length_um,97546.8
+dtl_decode,power_mw,20.2273
+dtl_decode,setup_slack_ns,0.056274
+dtl_decode,synth_cells,11327
+dtl_decode,timed_endpoints,11924
+dtl_decode,wire_length_um,93583.2
 dtl_decode_1250,bench_ds_read_latency,4
 dtl_decode_1250,bench_lane_pixels,8
 dtl_decode_1250,bench_plane_tile_cycles,32
-dtl_decode_1250,cell_area_um2,2245.66
+dtl_decode_1250,cell_area_um2,2124.45
 dtl_decode_1250,core_area_um2,9611.95
 dtl_decode_1250,die_area_um2,10045
 dtl_decode_1250,excepted_endpoints,0
 dtl_decode_1250,exceptions,2
-dtl_decode_1250,hold_slack_ns,0.010608
+dtl_decode_1250,hold_slack_ns,0.007692
 dtl_decode_1250,period_ns,0.8
-dtl_decode_1250,power_mw,22.9941
-dtl_decode_1250,setup_slack_ns,0.004303
-dtl_decode_1250,synth_cells,12085
-dtl_decode_1250,timed_endpoints,12480
-dtl_decode_1250,wire_length_um,97546.8
+dtl_decode_1250,power_mw,22.4519
+dtl_decode_1250,setup_slack_ns,0.002304
+dtl_decode_1250,synth_cells,11327
+dtl_decode_1250,timed_endpoints,11924
+dtl_decode_1250,wire_length_um,93583.2
 dtl_lane,bench_ds_read_latency,4
 dtl_lane,bench_lane_pixels,8
 dtl_lane,bench_plane_tile_cycles,32
