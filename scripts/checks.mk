@@ -25,7 +25,7 @@ CHECK_TOP_NETLIST ?= build/flow/dtl_top/results/asap7/dtl_top/base/1_2_yosys.v
 CHECK_BUILD := $(if $(filter guard,$(CHECK_REVISION)),build/checks-guard,build/checks)
 CHECK_OPENROAD := openroad -exit -no_init -no_splash
 
-# Levels that the scan shift, SLVT and utilization checks read
+# Levels that the scan shift, SLVT, utilization and skew checks read
 CHECK_LEVELS ?= dtl_lane dtl_decode dtl_top
 check_short = $(subst dtl_lane,LANE,$(subst dtl_decode,DECODE,$(subst dtl_top,TOP,$(1))))
 check_odb = $(CHECK_$(call check_short,$(1))_ODB)
@@ -77,6 +77,23 @@ flat_timing_env = env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_
   FLAT_DECODE_NETLIST=$(FLAT_DECODE_NETLIST) FLAT_DECODE_SPEF=$(FLAT_DECODE_SPEF) \
   FLAT_INSERTION_LIMITS="$(FLAT_INSERTION_LIMITS)" FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
 
+# Skew of core_clk within a partition, in ps ("Perpignan-DTL specification", Clocks)
+PARTITION_SKEW_LIMIT := 80
+
+# Routed partitions that the skew check reads, each with its extracted wires
+SKEW_LANE_ODB ?= $(CHECK_LANE_RESULTS)/6_final.odb
+SKEW_LANE_SPEF ?= $(CHECK_LANE_RESULTS)/6_final.spef
+SKEW_DECODE_ODB ?= $(call FLAT_RESULTS,dtl_decode)/6_final.odb
+SKEW_DECODE_SPEF ?= $(call FLAT_RESULTS,dtl_decode)/6_final.spef
+SKEW_CORNERS := slow fast
+
+# Libraries of a partition at the slow or fast corner as ORFS sets them:
+# $(call check_libraries,LEVEL,CORNER)
+FLOW_HOME ?= /opt/orfs/flow
+check_libraries = $$(env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(CHECK_BUILD))/orfs \
+  print-$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
+
 # Run one check: $(call check_run,NAME,SECONDS,LOG,COMMAND)
 check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 
@@ -84,7 +101,8 @@ check_run = scripts/run_check.sh "$(1)" $(2) $(CHECK_BUILD)/$(3) $(4)
 check_verdict = if [ $$failed -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; echo "PASS: $(1)"
 
 .PHONY: power-summary checks checks-guard test-checks check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline \
-  check-flat-timing check-flat-timing-1250 test-flat-timing-bad bench-lane-pixels test-bench-lane-pixels-bad
+  check-partition-skew check-flat-timing check-flat-timing-1250 test-flat-timing-bad test-partition-skew-bad bench-lane-pixels \
+  test-bench-lane-pixels-bad
 
 # Run every part of a target, and fail at the end if any part failed
 check-four-state:
@@ -131,6 +149,19 @@ check-outline:
 	  env CHECK_ODB=$(CHECK_TOP_ODB) OUTLINE_RATIO_BAND="$(OUTLINE_RATIO_BAND)" CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
 	  CENTRE_TOLERANCE=$(CENTRE_TOLERANCE) PORT_STRIP=$(PORT_STRIP) $(CHECK_OPENROAD) scripts/check_outline.tcl)
 
+# Skew of each routed partition at the slow and fast corner, one session a
+# corner, since with both corners in one session the fast arrivals came out
+# up to 13 ps off those of a fast session alone
+check-partition-skew:
+	@failed=0; \
+	$(foreach level,$(filter dtl_lane dtl_decode,$(CHECK_LEVELS)),$(foreach corner,$(SKEW_CORNERS), \
+	  $(call check_run,clock skew of $(level) at the $(corner) corner,600,partition_skew/$(level)_$(corner).log, \
+	  env CHECK_ODB=$(SKEW_$(call check_short,$(level))_ODB) CHECK_SPEF=$(SKEW_$(call check_short,$(level))_SPEF) \
+	  CHECK_SDC=flow/constraints/$(level).func.sdc DTL_CONSTRAINTS=$(CURDIR)/flow/constraints CHECK_CORNER=$(corner) \
+	  CHECK_LIBERTY="$(call check_libraries,$(level),$(corner))" SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) \
+	  $(CHECK_OPENROAD) -threads 1 scripts/check_partition_skew.tcl) || failed=1;)) \
+	$(call check_verdict,check-partition-skew)
+
 # Power breakdown, largest instances and SRAM pin activity of each level's
 # last sign-off run
 POWER_LEVELS := dtl_lane dtl_decode dtl_lane_guard dtl_top dtl_lane_1250 dtl_decode_1250 dtl_lane_guard_1250 dtl_top_1250
@@ -169,6 +200,7 @@ test-checks:
 	tests/cases/utilization_bad/run.sh $(CHECK_LANE_ODB) flow/dtl_lane/config.mk "$(UTILIZATION_BAND_LANE)" || failed=1; \
 	tests/cases/outline_bad/run.sh $(CHECK_TOP_ODB) "$(OUTLINE_RATIO_BAND)" $(CHANNEL_LIMIT) $(CENTRE_TOLERANCE) $(PORT_STRIP) || failed=1; \
 	$(flat_timing_env) tests/cases/flat_timing_bad/run.sh || failed=1; \
+	$(partition_skew_bad) || failed=1; \
 	tests/cases/bench_lane_pixels_bad/run.sh || failed=1; \
 	tests/cases/power_summary_bad/run.sh || failed=1; \
 	tests/cases/eco_layers_bad/run.sh || failed=1; \
@@ -179,25 +211,34 @@ test-checks:
 test-flat-timing-bad:
 	@$(flat_timing_env) tests/cases/flat_timing_bad/run.sh
 
+# Skew check on a lane with one clock leaf slowed
+partition_skew_bad = CHECK_BUILD=$(CHECK_BUILD) tests/cases/partition_skew_bad/run.sh $(SKEW_LANE_ODB) $(SKEW_LANE_SPEF) \
+  "$(call check_libraries,dtl_lane,slow)" $(PARTITION_SKEW_LIMIT)
+
+test-partition-skew-bad:
+	@$(partition_skew_bad)
+
 # Top-level bench at four pixels a lane with one bank never written
 test-bench-lane-pixels-bad:
 	@tests/cases/bench_lane_pixels_bad/run.sh
 
 checks:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline check-flat-timing check-flat-timing-1250; do \
+	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-outline check-partition-skew \
+	    check-flat-timing check-flat-timing-1250; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks:$$failed"; exit 1; fi; \
 	echo "PASS: checks"
 
-# The checks that read the lane, on the guard revision: scan shift, SLVT share
-# and utilization of the guard lane, four-state simulation of its patched RTL,
-# and flat timing with the guard lane in all four places. Run them after
-# make lane-guard, which writes the patched RTL and the guard lane.
+# The checks that read the lane, on the guard revision: scan shift, SLVT share,
+# utilization and clock skew of the guard lane, four-state simulation of its
+# patched RTL, and flat timing with the guard lane in all four places. Run
+# them after make lane-guard, which writes the patched RTL and the guard lane.
 checks-guard:
 	@failed=""; \
-	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-flat-timing check-flat-timing-1250; do \
+	for target in check-four-state check-scan-shift check-slvt check-spares check-utilization check-partition-skew \
+	    check-flat-timing check-flat-timing-1250; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target CHECK_REVISION=guard CHECK_LEVELS=dtl_lane \
 	    || failed="$$failed $$target"; \
 	done; \

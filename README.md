@@ -174,7 +174,7 @@ protocol models (`apt-get install rumur`).
 | `make checks-guard` | the project's own checks on the guard revision |
 | `make lane-report`, `make decode-report`, `make top-report` | cell counts, Vt mix, utilization, timing and congestion of a placed level |
 | `make model` | the Murphi models of the slot lifecycle and the lane arbitration |
-| `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, spare cells, utilization, outline and channels, flat timing across the hierarchy), and each check on its failing case |
+| `make checks`, `make test-checks` | the project's own checks (four-state simulation, scan shift through every chain, SLVT share, spare cells, utilization, outline and channels, clock skew within each routed partition, flat timing across the hierarchy), and each check on its failing case |
 | `make bench-lane-pixels` | the top-level bench at LANE_PIXELS 4 and 8, from a copy of the package |
 | `make picture` | the layout picture above |
 | `signoff run signoff/dtl_lane.toml --only bench --out build/signoff/lane.bench` | one sign-off group of one level |
