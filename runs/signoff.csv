@@ -94,20 +94,20 @@ dtl_lane_guard_1250,wire_length_um,151912
 dtl_top,bench_ds_read_latency,4
 dtl_top,bench_lane_pixels,8
 dtl_top,bench_plane_tile_cycles,32
-dtl_top,cell_area_um2,569.087
+dtl_top,cell_area_um2,598.334
 dtl_top,core_area_um2,91157.4
 dtl_top,die_area_um2,91157.4
 dtl_top,excepted_endpoints,8
 dtl_top,exceptions,5
-dtl_top,hold_slack_ns,0.006262
+dtl_top,hold_slack_ns,0.008857
 dtl_top,max_delays_ns,10.889
 dtl_top,period_ns,0.889
 dtl_top,plane_tile_pixel_cycles,256
-dtl_top,power_mw,178.174
-dtl_top,setup_slack_ns,0.113381
+dtl_top,power_mw,177.628
+dtl_top,setup_slack_ns,0.082256
 dtl_top,synth_cells,1551
 dtl_top,timed_endpoints,5850
-dtl_top,wire_length_um,67662.2
+dtl_top,wire_length_um,68388.6
 dtl_top_1250,bench_ds_read_latency,4
 dtl_top_1250,bench_lane_pixels,8
 dtl_top_1250,bench_plane_tile_cycles,32
@@ -128,17 +128,17 @@ dtl_top_1250,wire_length_um,67662.2
 dtl_top_guard,bench_ds_read_latency,4
 dtl_top_guard,bench_lane_pixels,8
 dtl_top_guard,bench_plane_tile_cycles,32
-dtl_top_guard,cell_area_um2,569.087
+dtl_top_guard,cell_area_um2,598.334
 dtl_top_guard,core_area_um2,91157.4
 dtl_top_guard,die_area_um2,91157.4
 dtl_top_guard,excepted_endpoints,8
 dtl_top_guard,exceptions,5
-dtl_top_guard,hold_slack_ns,0.006262
+dtl_top_guard,hold_slack_ns,0.008857
 dtl_top_guard,max_delays_ns,10.889
 dtl_top_guard,period_ns,0.889
 dtl_top_guard,plane_tile_pixel_cycles,256
-dtl_top_guard,power_mw,178.191
-dtl_top_guard,setup_slack_ns,0.113381
+dtl_top_guard,power_mw,177.649
+dtl_top_guard,setup_slack_ns,0.082256
 dtl_top_guard,synth_cells,1551
 dtl_top_guard,timed_endpoints,5850
 dtl_top_guard,wire_length_um,67662.2
