@@ -567,8 +567,10 @@ Findings on release 1.2
      - The shifts are measured without derates.
      - the top's hold buffer count and flat hold at FF, before and after:
        run make-signoff-9 has 434 on the two fill buses against 596, but
-       1,072 in all against 1,061, with 386 behind the top's own flops,
-       whose cause is open
+       1,072 in all against 1,061, with 386 behind the top's own flops;
+       run make-signoff-10, with the scan enable's paths padded again, has
+       1,316, five of them on ``ts_cmd_slot[1]``, where the 1,250 MHz top
+       misses setup by 6.7 ps; the cause is open
    * - F2
      - The top's 14 spare flops joined its free register tree and spread it
        over the core: flat setup fell from +37.4 to +17.2 ps (runs
@@ -602,8 +604,8 @@ Findings on release 1.2
      - The base partitions' runs start with the top's layout and the guard
        lane's after its ECO, without holding the top's layout back, and the
        four top runs go on beside the project's checks.
-     - the release run's duration: 4 h 23 min for ten release runs in run
-       make-signoff-9, against 4 h 1 min for five in run make-signoff-8
+     - the release run's duration: 4 h 24 min for ten release runs in run
+       make-signoff-10, against 4 h 1 min for five in run make-signoff-8
 
 Findings on release 1.0
 -----------------------

@@ -398,6 +398,15 @@ yet. Utilization counts cells, taps and SRAMs over the core.
      - 0
      - 0
      - lane 46.2%, 28,608 cells; decode 52.9%, 16,483 cells
+   * - make-signoff-10
+     - every level of both revisions in both grades, from a fresh clone, with the one-entry staging buffer
+     - RTL to GDS, metal-only guard ECO, release runs, hand-off, project checks
+     - +78.3, +56.3, +82.3 at 889 ps; +34.3, +2.3, -6.7 at 800 ps; flat +80.8 / -8.2
+     - 0
+     - +2.2, +7.7, +8.9; flat +2.2 (FF)
+     - 0
+     - 0 (sign-off)
+     - every 1,125 MHz release run and the 1,250 MHz partitions PASS; the 1,250 MHz tops and flat timing at 800 ps miss on ``ts_cmd_slot`` into the scoreboard; guard ECO 0 cells added or moved, 113 nets rewired
 
 Records
 -------
@@ -448,3 +457,4 @@ Records
    grade-route-3
    grade-signoff-1
    make-signoff-9
+   make-signoff-10

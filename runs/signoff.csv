@@ -111,20 +111,20 @@ dtl_top,wire_length_um,68388.6
 dtl_top_1250,bench_ds_read_latency,4
 dtl_top_1250,bench_lane_pixels,8
 dtl_top_1250,bench_plane_tile_cycles,32
-dtl_top_1250,cell_area_um2,569.087
+dtl_top_1250,cell_area_um2,598.334
 dtl_top_1250,core_area_um2,91157.4
 dtl_top_1250,die_area_um2,91157.4
 dtl_top_1250,excepted_endpoints,8
 dtl_top_1250,exceptions,5
-dtl_top_1250,hold_slack_ns,0.006262
+dtl_top_1250,hold_slack_ns,0.008857
 dtl_top_1250,max_delays_ns,10.8
 dtl_top_1250,period_ns,0.8
 dtl_top_1250,plane_tile_pixel_cycles,256
-dtl_top_1250,power_mw,197.813
-dtl_top_1250,setup_slack_ns,0.024381
+dtl_top_1250,power_mw,197.207
+dtl_top_1250,setup_slack_ns,-0.006744
 dtl_top_1250,synth_cells,1551
 dtl_top_1250,timed_endpoints,5850
-dtl_top_1250,wire_length_um,67662.2
+dtl_top_1250,wire_length_um,68388.6
 dtl_top_guard,bench_ds_read_latency,4
 dtl_top_guard,bench_lane_pixels,8
 dtl_top_guard,bench_plane_tile_cycles,32
@@ -141,21 +141,21 @@ dtl_top_guard,power_mw,177.649
 dtl_top_guard,setup_slack_ns,0.082256
 dtl_top_guard,synth_cells,1551
 dtl_top_guard,timed_endpoints,5850
-dtl_top_guard,wire_length_um,67662.2
+dtl_top_guard,wire_length_um,68388.6
 dtl_top_guard_1250,bench_ds_read_latency,4
 dtl_top_guard_1250,bench_lane_pixels,8
 dtl_top_guard_1250,bench_plane_tile_cycles,32
-dtl_top_guard_1250,cell_area_um2,569.087
+dtl_top_guard_1250,cell_area_um2,598.334
 dtl_top_guard_1250,core_area_um2,91157.4
 dtl_top_guard_1250,die_area_um2,91157.4
 dtl_top_guard_1250,excepted_endpoints,8
 dtl_top_guard_1250,exceptions,5
-dtl_top_guard_1250,hold_slack_ns,0.006262
+dtl_top_guard_1250,hold_slack_ns,0.008857
 dtl_top_guard_1250,max_delays_ns,10.8
 dtl_top_guard_1250,period_ns,0.8
 dtl_top_guard_1250,plane_tile_pixel_cycles,256
-dtl_top_guard_1250,power_mw,197.833
-dtl_top_guard_1250,setup_slack_ns,0.024381
+dtl_top_guard_1250,power_mw,197.231
+dtl_top_guard_1250,setup_slack_ns,-0.006744
 dtl_top_guard_1250,synth_cells,1551
 dtl_top_guard_1250,timed_endpoints,5850
-dtl_top_guard_1250,wire_length_um,67662.2
+dtl_top_guard_1250,wire_length_um,68388.6

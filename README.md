@@ -11,7 +11,7 @@ partition (`dtl_lane`, four 128x64 banks each), 18 SRAMs in all.
 
 ![Routed top level: four lanes on the north edge, the decode partition under them, the top's own logic in the west](doc/images/dtl_top_routed.png)
 
-*Routed top of the layout closed at 800 ps (run make-signoff-9), drawn from
+*Routed top of the layout closed at 800 ps (run make-signoff-10), drawn from
 the routed top and partition databases by `make picture`: SRAMs in brown, standard cells in blue (fill and
 taps left out), with the port buffers in the strips along the north and south
 edges.*
@@ -26,7 +26,7 @@ puts spare cells into the base layers of every level and delivers the guard
 revision as a metal-only ECO on them, so that both revisions share every
 base layer, fill included ("Perpignan-DTL physical plan", Spare cells). The
 clock, function, interface and outline are those of release 1.1. The tables
-below and under "Targets and results" give that run's figures.
+below give that run's figures.
 
 | Level | Clusters | Spare cells | Area (um2) | Share of cells |
 |---|---|---|---|---|
@@ -56,33 +56,46 @@ at 889 ps, typical corner), and the top counts each partition copy at its
 own run's figure. Release 1.0's figures are those of its record
 (`runs/signoff.csv` at commit `3616e63`), which run power-1 measured again.
 
-**1,250 MHz grade (release 2.0), not signed off yet.** The product adds a
-faster speed grade from the same silicon: `core_clk` at 1,250 MHz (800 ps at
-SS) and `cfg_clk` at 1,600 ps, with the port delays kept in picoseconds.
-Every level is now built once, closed at 800 ps, and signed off under both
-grades' limits (`signoff/*_1250.toml` for the faster grade; "Perpignan-DTL
-specification", Speed grades). The first whole run of that layout, run
-make-signoff-9 from a fresh clone, gave SIGNOFF PASS in the release runs of
-both partitions and the guard lane in both grades, but the project's flat
-timing fails in both grades, so no release is named and release 1.2 stays
-the signed-off release. Its open items stand in `tb/pending`. The flow now
-makes the scan enable's own paths false at setup alone, so that hold repair
-pads them again (commit `7c6e1ba`); no whole run has taken that change
-through every level yet.
+**Staging store and the 1,250 MHz grade (release 2.0), not released.**
+Release 1.2's staging store can hold a read-port beat about once a tile:
+on back-to-back residual and raw tiles `axi_rready` falls for a cycle under
+a beat whenever a drain read and a write meet on one staging SRAM, so those
+tiles fall short of the read port's rate (69.0 cycles for a 68-beat record
+on the same store). Commit `2586500` mends it, and the bench now holds each
+format to exactly its record's beats (commit `3043c80`). The product also
+adds a faster speed grade from the same silicon: `core_clk` at 1,250 MHz
+(800 ps at SS) and `cfg_clk` at 1,600 ps, with the port delays kept in
+picoseconds. Every level is built once, closed at 800 ps, and signed off
+under both grades' limits (`signoff/*_1250.toml`; "Perpignan-DTL
+specification", Speed grades). Run make-signoff-10, a fresh-clone `make
+signoff` of the mended design, gave SIGNOFF PASS in the release runs of
+every 1,125 MHz configuration (`dtl_lane`, `dtl_decode`, `dtl_lane_guard`,
+`dtl_top`, `dtl_top_guard`) and of the 1,250 MHz partitions and guard lane,
+and the project's checks pass at 889 ps in both revisions. The 1,250 MHz
+tops miss setup on `ts_cmd_slot` into the scoreboard by 6.7 ps (sign-off)
+and 8.2 ps (flat timing), so the make ends FAIL, no release is named, and
+release 1.2 stays the signed-off release. The tops' record rows were renewed
+during the run, which the run record explains. Open items stand in
+`tb/pending`.
 
-| Figure, run make-signoff-9 | 1,125 MHz grade | 1,250 MHz grade |
+| Figure, run make-signoff-10 | 1,125 MHz grade | 1,250 MHz grade |
 |---|---|---|
-| Setup at SS, lane / guard lane / decode (sign-off) | +81.8 / +80.3 / +68.4 ps | +37.8 / +32.5 / +4.3 ps |
-| Setup at SS, top (sign-off's timing group) | +113.4 ps | +24.4 ps |
-| Hold, top (sign-off's timing group) | +10.1 / +11.2 / +6.3 ps at SS / TT / FF | the same layout |
-| Power on the workload, whole design | 178.17 mW (guard revision 178.19 mW; goal 188.0) | 197.81 mW (197.83 mW; goal 208.8) |
-| Hold at FF, lane / decode (sign-off) | +3.7 / +10.6 ps | the same layout |
-| Flat timing, func mode | +84.6 ps setup at SS, +3.7 ps hold at FF | -4.4 ps setup at SS (`axi_arready` into the decode partition's `arvalid` register), +3.7 ps hold at FF |
-| Flat timing, shift mode | -29.3 ps hold at SS, -4.2 ps at FF (`scan_enable` to the top's spare flops) | the same |
-| Power on the workload, lane / decode | 38.73 / 20.72 mW (goals 41.0 / 21.5) | 43.00 / 22.99 mW (goals 45.5 / 23.8) |
-| SLVT share, lane / decode / top | 5.5% / 6.5% / 13.1% | the same layout |
+| Setup at SS, lane / guard lane / decode (sign-off) | +78.3 / +77.5 / +56.3 ps | +34.3 / +32.1 / +2.3 ps |
+| Setup at SS, top (sign-off) | +82.3 ps | -6.7 ps (`ts_cmd_slot[1]` to `u_scoreboard.slot_resident[0]`) |
+| Hold, top (sign-off) | +11.8 / +10.3 / +8.9 ps at SS / TT / FF | the same layout |
+| Hold at FF, lane / decode (sign-off) | +2.2 / +7.7 ps | the same layout |
+| Flat timing, func mode | +80.8 ps setup at SS, +2.2 ps hold at FF (guard revision +80.2 / +2.3 ps) | -8.2 ps setup at SS (guard -8.8 ps), the same path as the top's |
+| Flat timing, shift mode | +11.8 ps hold at SS, +2.2 ps at FF | the same |
+| Power on the workload, lane / decode | 38.73 / 20.23 mW (goals 41.0 / 21.5) | 43.00 / 22.45 mW (goals 45.5 / 23.8) |
+| Power on the workload, whole design | 177.63 mW (guard revision 177.65 mW; goal 188.0) | see `runs/make-signoff-10.rst` |
+| Skew within a partition, lane / decode | 40.2 / 29.7 ps at SS, 38.9 / 16.5 ps at FF (limit 80 ps) | the same layout |
+| SLVT share, lane / decode / top | 5.5% / 3.5% / 12.2% | the same layout |
 
-Release 2.0 changes the RTL in two places, where the tile scheduler's and
+Release 2.0 changes the RTL in three places. The decode partition's
+staging store keeps a write waiting at most one cycle, since the fill
+distributor issues no read to the SRAM of a buffered write, so `axi_rready`
+is high in every cycle out of reset ("Perpignan-DTL specification", Staging
+store). The other two serve the faster grade, where the tile scheduler's and
 the read address ports left the least time at 800 ps. The top's scoreboard
 counts each accepted tile command one cycle late, from a register, and a
 queue entry's write enable is `ts_cmd_valid` gated by an entry select from
@@ -111,48 +124,50 @@ item judges the commit's own limits. That repeat has not been run. Release
 1.1's limits files equal today's.
 
 **RTL freeze.** The base revision's RTL and bench were frozen at commit
-`d2018c9`. The 1,250 MHz grade changes the RTL as above, and the bench is
-unchanged since commit `018b113`. The guard revision's RTL and bench changes are patches in `eco/guard/`
-that make applies to a copy.
+`d2018c9`. Release 2.0 changes the RTL as above, and the bench, unchanged
+from commit `018b113`, holds residual and raw tiles to the read port's rate
+from commit `3043c80` on. The guard revision's RTL and bench changes are
+patches in `eco/guard/` that make applies to a copy.
 
 ## Targets and results
 
-Slack is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner,
-with scan flops, clock gates, 5% derates, the specification's uncertainty and
-extracted wires, from the levels' whole sign-off runs. The top is timed on
-the partitions' views, whose fast and typical views carry each output's
-earliest clock-to-output and whose slow view its latest, and flat timing
-reads every level's netlist and wires together.
+The figures are those of the 1,125 MHz grade in run make-signoff-10 (commit
+`2586500`, the layout closed at 800 ps). Slack is at the slow corner (SS,
+0.63 V, 100 C) and hold at every corner, with scan flops, clock gates, 5%
+derates, the specification's uncertainty and extracted wires, from the
+levels' release runs of sign-off. The top is timed on the partitions'
+views, whose fast and typical views carry each output's earliest
+clock-to-output and whose slow view its latest, and flat timing reads every
+level's netlist and wires together.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +58.1 / +32.7 / +42.7 ps (sign-off); flat +17.2 ps at SS (guard revision +16.9 ps) | make-signoff-8 |
-| `cfg_clk` setup | 1778 ps | within the top's +42.7 ps (sign-off) | make-signoff-8 |
-| Hold, every corner | >= 0 | lane +11.1 ps, decode +12.7 ps, top +10.1 / +10.6 / +6.4 ps at SS / TT / FF (sign-off); flat +10.1 ps at SS, +8.4 ps at FF | make-signoff-8 |
-| Power on the workload | lane 41.0 mW, decode 21.5 mW, whole design 188.0 mW | 38.89 mW, 20.73 mW, 178.54 mW (guard revision 38.89 and 178.55 mW) | make-signoff-8 |
-| Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions | bench `workload`, guard bench |
-| Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 | bench `workload` |
-| Residual and raw tiles | read port's rate | raw tile every 257 cycles of 260 beats; residual-8 at 0.93 beats a cycle | bench `raw_back_to_back`, `residual_rate` |
-| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 447.1 ps mean, 469.2 ps at most, cfg_clk 456.8 ps from the core_clk port at SS (flat) | make-signoff-8 |
-| Skew | 100 ps, 80 ps in a partition | 70.7 ps at SS, 62.4 ps at FF across the design (flat); lane 34.9 ps, decode 28.9 ps; every level passes sign-off's clocks check, the top's port registers at most 23.2 ps from their mean against 44.45 ps | make-signoff-8 |
-| SLVT share | at most 32% of cells | lane 5.2% (guard lane 5.2%), decode 3.1%, top 9.2% on the routed levels (`make check-slvt`) | make-signoff-8 |
-| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 | make-signoff-8 |
-| Utilization on the routed database | lanes 46%, decode 52% | 46.8% (guard lane 46.8%), 52.9% (`make check-utilization`) | make-signoff-8 |
-| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them | make-signoff-8 |
-| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level | make-signoff-8 |
-| Static IR drop | 1% at each partition, 1% at the top | lane 0.42%, decode 0.35%; top 0.61% (estimates: each bank counts its Liberty power plus 3 mW) | make-signoff-8 |
-| Placed cells | about 124,000 | 139,396 on the routed levels (4 x 29,506 + 16,571 + 4,801, as `make check-slvt` counts them), spare cells included | make-signoff-8 |
-| Spare cells | every level's base layers | lane 360, decode 288, top 168 (`3_spares.rpt`) | make-signoff-8 |
-| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs | make-signoff-8 |
-| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check | make-signoff-8 |
-| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | metal-only: 22 spares taken, 0 cells added, moved or removed, 90 nets rewired on V1-V4 and M2-M5; the guard lane gives SIGNOFF PASS (+37.1 ps, hold +11.1 ps) | make-signoff-8 |
-| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +17.2 ps setup at SS, +8.4 ps hold at FF; guard: flat +16.9 ps, +8.4 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) | make-signoff-8 |
+| Target | Specification | Measured |
+|---|---|---|
+| `core_clk` setup, lane / decode / top | 889 ps, WNS >= 0 | +78.3 / +56.3 / +82.3 ps (sign-off); flat +80.8 ps at SS (guard revision +80.2 ps) |
+| `cfg_clk` setup | 1778 ps | within the top's +82.3 ps (sign-off) |
+| Hold, every corner | >= 0 | lane +2.2 ps, decode +7.7 ps, top +11.8 / +10.3 / +8.9 ps at SS / TT / FF (sign-off); flat +11.8 ps at SS, +2.2 ps at FF |
+| Power on the workload | lane 41.0 mW, decode 21.5 mW, whole design 188.0 mW | 38.73 mW, 20.23 mW, 177.63 mW (guard revision 38.73 and 177.65 mW) |
+| Depth/stencil read latency | at most 5 cycles | 4 cycles, both revisions (bench `workload`, guard bench) |
+| Plane-mask tile cycles x LANE_PIXELS | at most 264 | 32 x 8 = 256 (bench `workload`) |
+| Residual and raw tiles | read port's rate | in steady state no beat held by `axi_rready`, and 68.000 / 132.000 / 260.000 cycles a record at the read port for residual 8-bit / residual 16-bit / raw tiles (tiles completing every 68.24 / 131.88 / 259.93 cycles on average), at LANE_PIXELS 8 and 4 (bench `stream_rate`, `residual_rate`, `raw_back_to_back`) |
+| Insertion delay | 600 ps (cfg_clk 700 ps) | core_clk 460.1 ps mean, 492.0 ps at most, cfg_clk 476.3 ps from the core_clk port at SS (flat) |
+| Skew | 100 ps, 80 ps in a partition | 57.6 ps at SS, 47.7 ps at FF across the design (flat); lane 40.2 / 38.9 ps, decode 29.7 / 16.5 ps at SS / FF (`make check-partition-skew`); every level passes sign-off's clocks check, the top's port registers at most 34.7 ps from their mean against 44.45 ps |
+| SLVT share | at most 32% of cells | lane 5.5% (guard lane 5.5%), decode 3.5%, top 12.2% on the routed levels (`make check-slvt`) |
+| Outline | about 3:2 | 369.792 x 246.51 um, 1.50:1 |
+| Utilization on the routed database | lanes 46%, decode 52% | 46.2% (guard lane 46.2%), 51.7% (`make check-utilization`) |
+| Channels between partitions | at most 10 um | 2.15 to 2.20 um between lanes, 8.64 um under them |
+| Routing layers | partitions M1-M5, top M1-M7, M8-M9 power | sign-off's routing check at every level |
+| Static IR drop | 1% at each partition, 1% at the top | lane 0.43%, decode 0.29%; top 0.61% (estimates: each bank counts its Liberty power plus 3 mW) |
+| Placed cells | about 124,000 | 134,117 on the routed levels (4 x 28,611 + 15,570 + 5,103, as `make check-slvt` counts them), spare cells included |
+| Spare cells | every level's base layers | lane 15 clusters, decode 12, top 7, none in use in the base revision (`make check-spares`) |
+| DRC, LVS | clean | every level passes sign-off's drc (on its sampled windows) and lvs |
+| Slew, capacitance, fanout | the limits of the kit and constraints | every level passes sign-off's electrical check |
+| Functional ECO | at most 150 cells a partition, equivalent to the patched RTL | metal-only: 22 spares taken, 0 cells added, moved or removed, 113 nets rewired on V1-V4 and M2-M5; the guard lane gives SIGNOFF PASS (+77.5 ps, hold +2.2 ps) |
+| Both revisions at the top | flat timing, scan shift and four-state pass | base: flat +80.8 ps setup at SS, +2.2 ps hold at FF; guard: flat +80.2 ps, +2.3 ps; scan shift and four-state pass in both (`make checks`, `make checks-guard`) |
 
-Flat setup fell from +37.4 ps in release 1.1 to +17.2 ps: the top's 14
-spare flops join its free register tree and spread it over the core, which
-costs the `ts_cmd` inputs into the scoreboard that much
-(`runs/make-signoff-8.rst`, traced in run top-route-16). The top's hold at
-TT fell by 6.6 ps, within the 10 ps that the release allows.
+Against release 1.2, the lane's hold at FF fell by 8.9 ps to +2.2 ps, and
+the top's setup rose by 39.6 ps. In flat timing the lane's worst hold path
+is a scan link (`u_writer.write_mask[3]` to an interpolator register's
+`SI`). Release 1.2's own figures are in `runs/make-signoff-8.rst`.
 
 ## Using the repository
 
@@ -168,7 +183,7 @@ protocol models (`apt-get install rumur`).
 | `make final` | both partitions to GDS |
 | `make abstracts top-place top-cts top-route top-final` | views of the routed partitions (one session a corner), then the top through placement, its own clock structure, routing and GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and self-contained constraints of every level and both revisions, in `build/handoff/REVISION/LEVEL` |
-| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions in both speed grades and the project's own checks; about four and a half hours (run make-signoff-9: 4 h 23 min), outside CI |
+| `make signoff` | every level from its RTL to GDS, the guard ECO, the hand-off views of both revisions, a release run of sign-off (`--release`: every check, nothing open) of each level of both revisions in both speed grades and the project's own checks; about four and a half hours (run make-signoff-10: 4 h 24 min), outside CI |
 | `make guard-sources` | copies of the RTL and the bench with the guard revision's patches (`eco/guard/`) applied |
 | `make lane-guard`, `make abstracts-guard` | the metal-only guard ECO on the routed base lane's spare cells (`eco/guard_eco.tcl`) with its report of changed layers, and the guard lane's views |
 | `make checks-guard` | the project's own checks on the guard revision |
