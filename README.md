@@ -87,7 +87,7 @@ during the run, which the run record explains. Open items stand in
 | Flat timing, func mode | +80.8 ps setup at SS, +2.2 ps hold at FF (guard revision +80.2 / +2.3 ps) | -8.2 ps setup at SS (guard -8.8 ps), the same path as the top's |
 | Flat timing, shift mode | +11.8 ps hold at SS, +2.2 ps at FF | the same |
 | Power on the workload, lane / decode | 38.73 / 20.23 mW (goals 41.0 / 21.5) | 43.00 / 22.45 mW (goals 45.5 / 23.8) |
-| Power on the workload, whole design | 177.63 mW (guard revision 177.65 mW; goal 188.0) | see `runs/make-signoff-10.rst` |
+| Power on the workload, whole design | 177.63 mW (guard revision 177.65 mW; goal 188.0) | 197.21 mW (197.23 mW; goal 208.8) |
 | Skew within a partition, lane / decode | 40.2 / 29.7 ps at SS, 38.9 / 16.5 ps at FF (limit 80 ps) | the same layout |
 | SLVT share, lane / decode / top | 5.5% / 3.5% / 12.2% | the same layout |
 
